@@ -1,0 +1,243 @@
+Pleiku-LNU interface
+====================
+
+This document gives what you see at the ports and registers of ``lnu``. It is
+complete enough to verify the unit from. The arithmetic of every output element
+is in :doc:`specification`.
+
+Ports
+-----
+
+All ports except ``clk`` are on the west edge. Every stream port and the
+``axi_`` ports are synchronous: the streams to ``clk``, the AXI4-Lite slave to
+``clk_axi``, which is ``clk`` divided by two inside the unit. ``axi_phase``
+shows that clock's phase at the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous at the pin
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous at the pin
+   * - ``act_in_valid``, ``act_in_ready``
+     - in, out
+     - 1
+     - Activation stream handshake
+   * - ``act_in_data``
+     - in
+     - 256
+     - 16 BF16 elements, element ``j`` in bits ``[16j+15:16j]``
+   * - ``act_in_last``
+     - in
+     - 1
+     - Last beat of a row
+   * - ``act_in_param``
+     - in
+     - 1
+     - On a row's first beat: the row is a parameter row
+   * - ``act_in_token``
+     - in
+     - 32
+     - On a row's first beat: the row's token for the mask
+   * - ``res_in_valid``, ``res_in_ready``, ``res_in_data``, ``res_in_last``
+     - in, out, in, in
+     - 1, 1, 256, 1
+     - Residual stream (forward), residual-stream gradient (backward)
+   * - ``sum_in_valid``, ``sum_in_ready``, ``sum_in_data``, ``sum_in_last``
+     - in, out, in, in
+     - 1, 1, 256, 1
+     - Saved residual sum (backward only; ready stays low in forward mode)
+   * - ``norm_out_valid``, ``norm_out_ready``, ``norm_out_data``, ``norm_out_last``
+     - out, in, out, out
+     - 1, 1, 256, 1
+     - Normalized row (forward), activation gradient (backward)
+   * - ``res_out_valid``, ``res_out_ready``, ``res_out_data``, ``res_out_last``
+     - out, in, out, out
+     - 1, 1, 256, 1
+     - New residual (forward), residual gradient (backward)
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 8
+     - AXI4-Lite write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - AXI4-Lite write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - AXI4-Lite write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 8
+     - AXI4-Lite read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - AXI4-Lite read data
+   * - ``axi_phase``
+     - out
+     - 1
+     - High in the ``clk`` cycle that ends on a ``clk_axi`` rising edge
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Scan shift enable and test mode; both 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - Scan chains
+
+Streams
+-------
+
+A transfer takes place on a rising edge of ``clk`` where ``valid`` and
+``ready`` are both high. ``valid`` must not fall, nor the data change, until the
+transfer. Every ``ready`` and every output comes from a register.
+
+A data row is W/16 beats. In forward mode a beat is taken from ``act_in`` and
+``res_in`` together; in backward mode from ``act_in``, ``res_in`` and
+``sum_in`` together. A parameter row is W/8 beats on ``act_in`` alone: W gamma
+values, then W beta values, in element order. Rows are taken in order, and
+each data row produces W/16 beats on each output stream, in the same order.
+The two output streams are independent: one can run ahead of the other by the
+depth of its slack buffer. A parameter row produces no output.
+
+The ``_last`` inputs are checked against W. A beat whose ``_last`` disagrees
+with its position sets ``STATUS.LAST_ERROR``; the row still ends after W
+elements. ``_last`` outputs are high on the final beat of each row.
+
+Sustained rate: an 8,192-wide row every 1,024 cycles, one beat every two cycles
+on every stream. Narrower rows run at the figure given in the specification's
+throughput section.
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses; ``axi_wstrb`` must be all
+ones (a write with other strobes is ignored and answered ``SLVERR``). An
+address that is not listed answers ``SLVERR`` and reads 0.
+
+Configuration registers are staging registers. A write to ``CONTROL`` with
+``COMMIT`` set copies all of them at once into the active configuration, which
+every new row captures at its first beat. A register write therefore never
+changes a row that has started, and a row never sees half of an update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``CONTROL``
+     - W
+     - 0
+     - Bit 0 ``COMMIT``: copy the staging registers into the active
+       configuration. Bit 1 ``RUN_SET``, bit 2 ``RUN_CLEAR``: set or clear the
+       run bit. Bit 3 ``ERROR_CLEAR``: clear ``LAST_ERROR`` and
+       ``COMMIT_ERROR``. Reads 0
+   * - 0x04
+     - ``STATUS``
+     - R
+     - 0
+     - Bit 0 ``CONFIG_VALID``, bit 1 ``RUN``, bit 2 ``LAST_ERROR``, bit 3
+       ``COMMIT_ERROR``, bit 4 ``IDLE`` (no row in flight), bit 5 ``READY``
+       (the core domain is out of reset)
+   * - 0x08
+     - ``MODE``
+     - RW
+     - 0
+     - Bit 0: 0 forward, 1 backward
+   * - 0x0C
+     - ``WIDTH``
+     - RW
+     - 1024
+     - Bits 13:0: row width W
+   * - 0x10
+     - ``RATE``
+     - RW
+     - 0
+     - Bits 15:0: dropout rate; an element is kept when its hash is at least
+       ``RATE``
+   * - 0x14, 0x18
+     - ``SEED_LO``, ``SEED_HI``
+     - RW
+     - 0
+     - 64-bit mask seed
+   * - 0x1C
+     - ``STEP``
+     - RW
+     - 0
+     - Training step, a mask key
+   * - 0x20
+     - ``EPSILON``
+     - RW
+     - 0x3727C5AC
+     - FP32 epsilon added to the variance
+
+``COMMIT`` with a width that is not a multiple of 64 from 64 to 8,192 is
+refused: it sets ``COMMIT_ERROR`` and leaves the active configuration as it
+was. A ``CONTROL`` write is carried out in the order ``ERROR_CLEAR``,
+``COMMIT``, ``RUN_CLEAR``, ``RUN_SET``.
+
+A row starts only while ``RUN`` and ``CONFIG_VALID`` are both set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write and a read of one address accepted in the same ``clk_axi`` cycle
+     - The read returns the value from before the write
+   * - A write channel and an address channel arriving in different cycles
+     - The write waits for both; the response follows in the next cycle
+   * - A register write while rows are in flight
+     - Only the staging register changes
+   * - ``COMMIT`` while rows are in flight
+     - Rows that have started keep their configuration; the next row uses the
+       new one. If the mode changes, the next row waits until no row is in
+       flight
+   * - A parameter row while rows are in flight
+     - It waits until no row is in flight; the row after it waits until its
+       values are stored
+   * - ``_last`` against W
+     - W decides; a mismatch sets ``LAST_ERROR``
+
+Resets
+------
+
+A reset of the core domain alone (``rst_n``) drops every row in flight, holds
+every stream ``ready`` and ``valid`` low, and clears ``RUN``. The AXI registers
+and the active configuration keep their values, and ``clk_axi`` keeps running.
+The stream ports stay closed until the reset has reached every lane and the
+lanes' return channels have drained, and then until software sets ``RUN``.
+Before that, software restarts every stream source at a row boundary, so that
+the streams resume aligned.
+
+A reset of the AXI domain alone (``axi_aresetn``) returns the registers to
+their defaults, clears ``CONFIG_VALID`` and holds the AXI channels not ready.
+Rows in flight finish with their captured configuration. No new row starts
+until software has written the configuration and set ``COMMIT``.
+
+At power-on both resets are asserted together. ``clk_axi`` stops while both are
+asserted, and the AXI domain stays in reset for four ``clk_axi`` rising edges
+after the clock restarts, so that it always starts from its defaults.
