@@ -1,0 +1,1 @@
+"""Pleiku-LNU bit-exact reference model."""
