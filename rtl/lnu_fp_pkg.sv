@@ -4,10 +4,13 @@ package lnu_fp_pkg;
 
   localparam int FP_ADD_LATENCY = 2;
   localparam int FP_MUL_LATENCY = 2;
-  localparam int LANE_MERGE_LATENCY = 40;
-  localparam int LANE_MERGE_INTERVAL_MIN = 40;
-  localparam int ROW_STATS_LATENCY = 120;
-  localparam int ROW_STATS_INTERVAL = 120;
-  localparam int CONFIG_DERIVE_LATENCY = 64;
+  localparam int DROPOUT_LATENCY = 4;
+  localparam int WELFORD_DRAIN = 13;
+  localparam int NORMALIZE_LATENCY = 15;
+  localparam int LANE_MERGE_LATENCY = 27;
+  localparam int LANE_MERGE_INTERVAL_MIN = 27;
+  localparam int ROW_STATS_LATENCY = 64;
+  localparam int ROW_STATS_INTERVAL = 64;
+  localparam int CONFIG_DERIVE_LATENCY = 21;
 
 endpackage

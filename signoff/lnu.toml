@@ -1,0 +1,36 @@
+# Top level sign-off
+
+include = "signoff/lnu.limits.toml"
+design = "designs/lnu.json"
+patience = 4
+
+[files]
+synth = "build/flow/lnu/1_synth.v"
+odb = "build/flow/lnu/final.odb"
+gds = "build/flow/lnu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lnu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lnu.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "both reset pins are asynchronous at the pin and pass through two-flop synchronizers in each domain that uses them"

@@ -1,0 +1,39 @@
+# Lane partition sign-off
+
+include = "signoff/lnu_lane.limits.toml"
+design = "designs/lnu_lane.json"
+
+[files]
+synth = "build/flow/lnu_lane/1_synth.v"
+odb = "build/flow/lnu_lane/final.odb"
+gds = "build/flow/lnu_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lnu_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lnu_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["rsp_in_3"]
+reason = "return channel 3 has no channel 4 to feed on the west edge; the pin exists so that the east neighbour's rsp_out_3 lands on a pin"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_out_3"]
+reason = "command channel 3 is tied low so that the east neighbour's cmd_in_3 never floats"
