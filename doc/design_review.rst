@@ -23,9 +23,10 @@ First review
      - A launch register after the input port register made lane 3 take
        element 11 of a beat 6 cycles after the port, against the limit of 5.
      - high
-     - No launch register. The port register drives the half-select, the
-       equalizing delays and lane 0 directly, so the halves reach every lane
-       after 4 and 5 cycles.
+     - No launch register. The port register drives the half-select, which
+       feeds the equalizing delays and, with no delay, the channel of the
+       farthest lane in each row, so the halves reach every lane after 4 and 5
+       cycles.
      - ``workload`` (row latency at the ports); the lane-bus latency check
    * - R2
      - Two fixed row banks at W = 64 took at least 53 cycles for two rows that

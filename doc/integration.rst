@@ -1,0 +1,205 @@
+Pleiku-LNU integration
+======================
+
+Pleiku-LNU is the fused dropout, residual-add and layer-norm unit of one
+compute tile. You place it in the tile as one hard block, ``lnu``, built on
+ASAP7 for a 900 MHz core clock. Inside the block are two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Top
+     - ``lnu``
+     - One
+     - Stream port registers, row controller (``u_rows``), parameter broadcast
+       (``u_broadcast``), lane feed (``u_feed``), statistics and reciprocal
+       root (``u_stats``, ``u_row_stats``), output assembly (``u_outport``),
+       AXI4-Lite registers (``u_axi_regs``, ``u_core_config``), clocks and
+       resets (``u_clocking``)
+   * - Lane partition
+     - ``lnu_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - Lane-bus stations, parameter sets, pass 1 and pass 2, statistics, ten
+       SRAM macros
+
+The lane is hardened once. ``u_lane0`` to ``u_lane3`` stand upright in the
+north row and ``u_lane4`` to ``u_lane7`` are mirrored about the x axis in the
+south row, with a column of top-level logic at the west end. The outline is
+derived in :doc:`floorplan` and moves with the RTL until the RTL is frozen.
+
+Ports
+-----
+
+The ports, streams and registers are specified in :doc:`interface`. Every port
+except ``clk`` is on the west edge on M4 and M6, with the stream bits in a
+north and a south band and every other port in a middle band. The timing
+budgets of the ports are in :doc:`budgets`.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+   * - ``clk``
+     - Port on the north edge at the northeast corner, on M7 over the east
+       strip
+     - 1,111 ps
+   * - ``clk_axi``
+     - ``clk`` divided by two in ``u_clocking``, through the test clock
+       multiplexer ``u_axi_clock_mux``
+     - 2,222 ps
+
+Note that ``clk`` enters at the far end of the block from the ports, so the
+tile's clock must be brought to the northeast corner. ``clk_axi`` is made
+inside the block, and the tile sees it only through ``axi_phase``, a registered
+output that is high in the ``clk`` cycle that ends on a ``clk_axi`` rising
+edge. The ``clk`` edges that end such a cycle are the ``clk_axi`` rising
+edges, so the AXI4-Lite master changes its outputs and samples the responses at
+those edges only. The divider is cleared only while both resets are
+asserted, so ``clk_axi`` stops at power-on and keeps running through a reset of
+either domain alone.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain. Both are
+active low and asynchronous at the pin, and each is synchronized in every
+domain that reads it. Software must follow one of the sequences below.
+
+Power-on:
+
+#. Hold ``rst_n`` and ``axi_aresetn`` low together with ``clk`` running. The
+   testbenches hold them for 16 to 20 cycles.
+#. Release both. ``clk_axi`` restarts, and the AXI domain stays in reset until
+   ``clk_axi`` has made four rising edges.
+#. Read ``STATUS`` until ``READY`` is set.
+#. Write ``MODE``, ``WIDTH``, ``RATE``, ``SEED_LO``, ``SEED_HI``, ``STEP`` and
+   ``EPSILON``.
+#. Write ``CONTROL`` with ``COMMIT`` and ``RUN_SET``. Check that ``STATUS``
+   shows ``CONFIG_VALID`` and not ``COMMIT_ERROR``.
+#. Send a parameter row on ``act_in``, then the data rows.
+
+Restart after a core reset:
+
+#. Assert ``rst_n`` for one cycle or longer. Rows in flight are dropped, the
+   stream ``ready`` and ``valid`` outputs stay low and ``RUN`` is cleared. The
+   registers and the active configuration are kept, and the AXI4-Lite slave
+   stays usable.
+#. Restart every stream source at a row boundary. Rows that were in flight
+   must be sent again.
+#. Read ``STATUS`` until ``READY`` is set.
+#. Write ``CONTROL`` with ``RUN_SET``, and with ``COMMIT`` if you changed the
+   configuration.
+#. Send a parameter row, then the data rows. The testbench does this after
+   every restart, and the interface does not state that gamma and beta
+   survive a core reset.
+
+Reconfiguration after an AXI reset:
+
+#. Assert ``axi_aresetn``. The registers return to their defaults,
+   ``CONFIG_VALID`` is cleared and the AXI channels are held not ready. Rows
+   that have started finish with their own configuration, and no new row
+   starts.
+#. After the release, write the whole configuration again and then
+   ``CONTROL`` with ``COMMIT`` and ``RUN_SET``, as at power-on. Rows resume
+   once ``CONFIG_VALID`` is set.
+
+Scan
+----
+
+Full scan uses the kit's muxed scan flops at both levels. ``scan_en`` and
+``test_mode`` are both 0 in functional use. In shift both are 1, the clock runs
+at up to 100 MHz, and ``test_mode`` also gives the AXI registers ``clk`` in place
+of ``clk_axi``. The clock gates take their test enable from ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Order
+   * - Lane
+     - 2
+     - Split west and east at the median flop. Pins ``scan_in[1:0]`` and
+       ``scan_out[1:0]`` on the south edge
+   * - Top
+     - 8, on ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - Top chain ``k`` runs through half of its share of the top flops (split
+       north to south), then chains 0 and 1 of ``u_lane<k>``, then the rest of
+       its share
+
+The flow swaps in the scan flops after the floorplan and stitches the chains
+after global placement, so the RTL ties ``scan_out`` to 0. Each chain snakes
+through 10 um columns. The kit's scan flop has only an inverted output, so
+every link of a chain inverts, and the pattern generator must know each flop's
+polarity. Only shift is constrained. Capture with ``test_mode`` set runs the
+AXI registers on ``clk`` and has no constraints yet.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are on
+M9 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top level
+   * - M7
+     - Straps 0.544 um at a pitch of 10.8 um, over the lanes' M6 supply pins
+   * - M8
+     - Straps 1.6 um at a pitch of 21.6 um
+   * - M9
+     - Straps 1.6 um at a pitch of 40 um, from 10 um, which are the block's
+       supply pins
+
+The lanes' own grid ends at M6, and the rest of the grid is in
+:doc:`floorplan`. Power enters at the tile grid's connection points on M9. They
+are taken as every 40 um in both directions, which is an assumption that the
+tile must confirm, together with the offset of its grid. The supply drop is
+budgeted at 1.5% at the top and 0.5% in a lane. The sign-off tool feeds each
+net along the whole length of its M9 pins, so its figure does not show the
+drop between discrete connection points.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use in the tile
+     - State
+   * - GDS
+     - Assembly
+     - Not built. The flow ends at placement and a trial global route
+   * - LEF
+     - Placement and routing
+     - Lane abstract only (``make lane-abstract``), from the placed lane
+   * - Liberty
+     - Timing
+     - Lane only, slow and fast models from the placed lane before any clock
+       tree, with the clock insertion left out
+   * - Netlist
+     - Timing, gate simulation, LVS
+     - Synthesized netlists only (``1_synth.v``), before scan
+   * - SPEF
+     - Timing
+     - Not built
+   * - SDC
+     - Timing
+     - The constraints the block is closed with (``constraints/``). No
+       hand-off SDC is written yet
+
+The Makefile is to build every view of ``lnu`` for the tile. The fakeram SRAM
+macros have typical views only, so every timing, power and supply figure that
+rests on them, including those in the views above, is an estimate.
