@@ -1,6 +1,8 @@
 // FP32 adder
 
-module lnu_fp_add (
+module lnu_fp_add #(
+  parameter bit HOLD = 1'b1
+) (
   input  logic        clk,
   input  logic        enable,
   input  logic [31:0] a,
@@ -109,7 +111,8 @@ module lnu_fp_add (
 
   assign near_candidate = effective_subtract && (distance_one || (a_exponent == b_exponent));
 
-  // Register stage 1
+  // Register stage 1. Without HOLD the registers load on every edge and enable is not read.
+  logic        load;
   logic [27:0] far_x_q;
   logic [27:0] far_y_q;
   logic        subtract_q;
@@ -122,8 +125,10 @@ module lnu_fp_add (
   logic        special_infinity_q;
   logic        special_sign_q;
 
+  assign load = HOLD ? enable : 1'b1;
+
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (load) begin
       far_x_q <= far_x;
       far_y_q <= far_y;
       subtract_q <= effective_subtract;
@@ -227,7 +232,7 @@ module lnu_fp_add (
 
   // Register stage 2
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (load) begin
       sum <= special_q ? special_result : use_near ? near_result : far_result;
     end
   end

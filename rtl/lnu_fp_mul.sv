@@ -1,6 +1,10 @@
 // FP32 multiplier
 
-module lnu_fp_mul (
+module lnu_fp_mul #(
+  parameter int A_WIDTH = 24,
+  parameter int B_WIDTH = 24,
+  parameter bit HOLD = 1'b1
+) (
   input  logic        clk,
   input  logic        enable,
   input  logic [31:0] a,
@@ -33,41 +37,49 @@ module lnu_fp_mul (
   assign special_nan = a_nan || b_nan || ((a_special || b_special) && (a_zero || b_zero));
   assign special_infinity = a_special || b_special;
 
-  // Reduce the partial products
-  logic [23:0] a_significand;
-  logic [23:0] b_significand;
-  logic [47:0] first_row;
-  logic [47:0] second_row;
-  logic [47:0] third_row;
+  // Reduce the partial products. A narrow operand must have zero fraction bits below its width.
+  localparam int WIDTH = A_WIDTH + B_WIDTH;
 
-  assign a_significand = {1'b1, a[22:0]};
-  assign b_significand = {1'b1, b[22:0]};
+  logic [A_WIDTH-1:0] a_significand;
+  logic [B_WIDTH-1:0] b_significand;
+  logic [WIDTH-1:0]   sum_row;
+  logic [WIDTH-1:0]   carry_row;
 
-  lnu_fp_csa_tree u_tree (
+  assign a_significand = {1'b1, a[22 -: A_WIDTH - 1]};
+  assign b_significand = {1'b1, b[22 -: B_WIDTH - 1]};
+
+  lnu_fp_csa_tree #(
+    .A_WIDTH(A_WIDTH),
+    .B_WIDTH(B_WIDTH)
+  ) u_tree (
     .a(a_significand),
     .b(b_significand),
-    .first_row(first_row),
-    .second_row(second_row),
-    .third_row(third_row)
+    .sum_row(sum_row),
+    .carry_row(carry_row)
   );
 
   // Find both sticky bits from the operands
+  logic [23:0] a_aligned;
+  logic [22:0] b_aligned;
   logic [22:0] b_low_any;
   logic        sticky_high;
   logic        sticky_low;
 
+  assign a_aligned = 24'(a_significand) << (24 - A_WIDTH);
+  assign b_aligned = 23'(24'(b_significand) << (24 - B_WIDTH));
+
   for (genvar i = 0; i < 23; i++) begin : g_low_any
-    assign b_low_any[i] = |b_significand[i:0];
+    assign b_low_any[i] = |b_aligned[i:0];
   end
 
   always_comb begin
     sticky_high = 1'b0;
     sticky_low = 1'b0;
     for (int i = 0; i < 23; i++) begin
-      sticky_high = sticky_high | (a_significand[i] & b_low_any[22 - i]);
+      sticky_high = sticky_high | (a_aligned[i] & b_low_any[22 - i]);
     end
     for (int i = 0; i < 22; i++) begin
-      sticky_low = sticky_low | (a_significand[i] & b_low_any[21 - i]);
+      sticky_low = sticky_low | (a_aligned[i] & b_low_any[21 - i]);
     end
   end
 
@@ -76,23 +88,24 @@ module lnu_fp_mul (
 
   assign exponent = {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
 
-  // Register stage 1
-  logic [47:0] first_row_q;
-  logic [47:0] second_row_q;
-  logic [47:0] third_row_q;
-  logic        sticky_high_q;
-  logic        sticky_low_q;
-  logic [9:0]  exponent_q;
-  logic        sign_q;
-  logic        special_q;
-  logic        special_nan_q;
-  logic        special_infinity_q;
+  // Register stage 1. Without HOLD the registers load on every edge and enable is not read.
+  logic             load;
+  logic [WIDTH-1:0] sum_row_q;
+  logic [WIDTH-1:0] carry_row_q;
+  logic             sticky_high_q;
+  logic             sticky_low_q;
+  logic [9:0]       exponent_q;
+  logic             sign_q;
+  logic             special_q;
+  logic             special_nan_q;
+  logic             special_infinity_q;
+
+  assign load = HOLD ? enable : 1'b1;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      first_row_q <= first_row;
-      second_row_q <= second_row;
-      third_row_q <= third_row;
+    if (load) begin
+      sum_row_q <= sum_row;
+      carry_row_q <= carry_row;
       sticky_high_q <= sticky_high;
       sticky_low_q <= sticky_low;
       exponent_q <= exponent;
@@ -103,14 +116,12 @@ module lnu_fp_mul (
     end
   end
 
-  // Add the last three rows
-  logic [47:0] row_sum;
-  logic [47:0] row_carry;
-  logic [47:22] full;
+  // Add the two rows and line the product up with bit 47
+  logic [WIDTH-1:0] row_total;
+  logic [47:22]     full;
 
-  assign row_sum = first_row_q ^ second_row_q ^ third_row_q;
-  assign row_carry = ((first_row_q & second_row_q) | (first_row_q & third_row_q) | (second_row_q & third_row_q)) << 1;
-  assign full = 26'((row_sum + row_carry) >> 22);
+  assign row_total = sum_row_q + carry_row_q;
+  assign full = 26'((48'(row_total) << (48 - WIDTH)) >> 22);
 
   // Round both normalizations
   logic        top;
@@ -159,7 +170,7 @@ module lnu_fp_mul (
 
   // Register stage 2
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (load) begin
       product <= result;
     end
   end

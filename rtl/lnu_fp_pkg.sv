@@ -5,7 +5,7 @@ package lnu_fp_pkg;
   localparam int FP_ADD_LATENCY = 2;
   localparam int FP_MUL_LATENCY = 2;
   localparam int DROPOUT_LATENCY = 4;
-  localparam int WELFORD_DRAIN = 13;
+  localparam int WELFORD_DRAIN = 12;
   localparam int NORMALIZE_LATENCY = 15;
   localparam int LANE_MERGE_LATENCY = 27;
   localparam int LANE_MERGE_INTERVAL_MIN = 27;

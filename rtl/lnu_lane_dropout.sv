@@ -27,29 +27,30 @@ module lnu_lane_dropout (
     .result(gamma_wide)
   );
 
-  // Scale x or form dy * gamma
+  // Scale x or form dy * gamma. The BF16 operand goes on the narrow side.
   logic [31:0] product;
 
-  lnu_fp_mul u_mul (
+  lnu_fp_mul #(
+    .A_WIDTH(24),
+    .B_WIDTH(8),
+    .HOLD(1'b0)
+  ) u_mul (
     .clk(clk),
     .enable(1'b1),
-    .a(a_wide),
-    .b(backward ? gamma_wide : scale),
+    .a(backward ? gamma_wide : scale),
+    .b(a_wide),
     .product(product)
   );
 
   // Delay the residual or saved sum
   logic [15:0] carried [1:4];
-  logic        keep_pipe [1:4];
   logic        backward_pipe [1:4];
 
   always_ff @(posedge clk) begin
     carried[1] <= backward ? c : b;
-    keep_pipe[1] <= keep;
     backward_pipe[1] <= backward;
     for (int stage = 2; stage <= 4; stage++) begin
       carried[stage] <= carried[stage - 1];
-      keep_pipe[stage] <= keep_pipe[stage - 1];
       backward_pipe[stage] <= backward_pipe[stage - 1];
     end
   end
@@ -68,7 +69,9 @@ module lnu_lane_dropout (
     addend <= backward_pipe[1] ? 32'h80000000 : residual;
   end
 
-  lnu_fp_add u_add (
+  lnu_fp_add #(
+    .HOLD(1'b0)
+  ) u_add (
     .clk(clk),
     .enable(1'b1),
     .a(product),
@@ -77,7 +80,7 @@ module lnu_lane_dropout (
     .sum(total)
   );
 
-  // Select the outputs
+  // Select the outputs. Keep arrives with the result, four cycles after the operands.
   logic [31:0] carried_wide;
 
   lnu_bf16_to_fp32 u_widen_carried (
@@ -85,7 +88,7 @@ module lnu_lane_dropout (
     .result(carried_wide)
   );
 
-  assign h = (!backward_pipe[4] && keep_pipe[4]) ? total : carried_wide;
+  assign h = (!backward_pipe[4] && keep) ? total : carried_wide;
   assign g = total;
 
 endmodule

@@ -1,6 +1,8 @@
 // Lane normalization, both modes
 
-module lnu_lane_normalize (
+module lnu_lane_normalize #(
+  parameter bit HOLD = 1'b1
+) (
   input  logic        clk,
   input  logic        enable,
   input  logic        backward,
@@ -28,10 +30,14 @@ module lnu_lane_normalize (
     constant = select ? sets[63:32] : sets[31:0];
   endfunction
 
+  // Without HOLD every register loads on each edge and enable is not read
+  logic load;
+
+  assign load = HOLD ? enable : 1'b1;
+
   // Delay flags and operands
   logic        backward_pipe [1:15];
   logic        row_pipe [1:15];
-  logic        keep_pipe [1:15];
   logic [15:0] gamma_pipe [1:4];
   logic [15:0] addend_pipe [1:10];
   logic [15:0] res_pipe [1:15];
@@ -54,10 +60,9 @@ module lnu_lane_normalize (
 
   // Beta and gr share one delay line, and h and dh share another.
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (load) begin
       backward_pipe[1] <= backward;
       row_pipe[1] <= row;
-      keep_pipe[1] <= keep;
       h_first <= h;
       dy_first <= dy;
       mean_first <= constant(mean, row);
@@ -67,7 +72,6 @@ module lnu_lane_normalize (
       for (int stage = 2; stage <= 15; stage++) begin
         backward_pipe[stage] <= backward_pipe[stage - 1];
         row_pipe[stage] <= row_pipe[stage - 1];
-        keep_pipe[stage] <= keep_pipe[stage - 1];
         res_pipe[stage] <= res_pipe[stage - 1];
       end
       for (int stage = 2; stage <= 4; stage++) begin
@@ -118,7 +122,9 @@ module lnu_lane_normalize (
   logic [31:0] centered;
   logic [31:0] gradient;
 
-  lnu_fp_add u_center (
+  lnu_fp_add #(
+    .HOLD(HOLD)
+  ) u_center (
     .clk(clk),
     .enable(enable),
     .a(h_first),
@@ -127,7 +133,11 @@ module lnu_lane_normalize (
     .sum(centered)
   );
 
-  lnu_fp_mul u_gradient (
+  lnu_fp_mul #(
+    .A_WIDTH(8),
+    .B_WIDTH(8),
+    .HOLD(HOLD)
+  ) u_gradient (
     .clk(clk),
     .enable(enable),
     .a(dy_wide),
@@ -143,7 +153,7 @@ module lnu_lane_normalize (
   logic [31:0] scale_late;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (load) begin
       rstd_early <= constant(rstd, row_pipe[2]);
       gmean_early <= constant(gmean, row_pipe[2]);
       factor <= backward_pipe[4] ? constant(grad_term, row_pipe[4]) : gamma_late;
@@ -156,7 +166,9 @@ module lnu_lane_normalize (
   logic [31:0] xhat;
   logic [31:0] gradient_centered;
 
-  lnu_fp_mul u_xhat (
+  lnu_fp_mul #(
+    .HOLD(HOLD)
+  ) u_xhat (
     .clk(clk),
     .enable(enable),
     .a(centered),
@@ -164,7 +176,9 @@ module lnu_lane_normalize (
     .product(xhat)
   );
 
-  lnu_fp_add u_gradient_center (
+  lnu_fp_add #(
+    .HOLD(HOLD)
+  ) u_gradient_center (
     .clk(clk),
     .enable(enable),
     .a(gradient),
@@ -176,7 +190,9 @@ module lnu_lane_normalize (
   // Multiply by gamma or k
   logic [31:0] scaled;
 
-  lnu_fp_mul u_scale (
+  lnu_fp_mul #(
+    .HOLD(HOLD)
+  ) u_scale (
     .clk(clk),
     .enable(enable),
     .a(xhat),
@@ -189,7 +205,7 @@ module lnu_lane_normalize (
   logic [31:0] other;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (load) begin
       gradient_hold <= gradient_centered;
       other <= backward_pipe[6] ? gradient_hold : beta_wide;
     end
@@ -198,7 +214,9 @@ module lnu_lane_normalize (
   // Add beta or form w. Backward adds g - gmean to the negated product, which gives (g - gmean) - xhat * k exactly, because the sum is symmetric.
   logic [31:0] combined;
 
-  lnu_fp_add u_combine (
+  lnu_fp_add #(
+    .HOLD(HOLD)
+  ) u_combine (
     .clk(clk),
     .enable(enable),
     .a({scaled[31] ^ backward_pipe[7], scaled[30:0]}),
@@ -210,7 +228,9 @@ module lnu_lane_normalize (
   // Multiply w by rstd. Forward multiplies y by one, which leaves it unchanged.
   logic [31:0] weighted;
 
-  lnu_fp_mul u_weight (
+  lnu_fp_mul #(
+    .HOLD(HOLD)
+  ) u_weight (
     .clk(clk),
     .enable(enable),
     .a(combined),
@@ -222,12 +242,14 @@ module lnu_lane_normalize (
   logic [31:0] residual_late;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (load) begin
       residual_late <= backward_pipe[10] ? gr_wide : NEGATIVE_ZERO;
     end
   end
 
-  lnu_fp_add u_residual (
+  lnu_fp_add #(
+    .HOLD(HOLD)
+  ) u_residual (
     .clk(clk),
     .enable(enable),
     .a(weighted),
@@ -239,7 +261,9 @@ module lnu_lane_normalize (
   // Apply the dropout scale
   logic [31:0] output_value;
 
-  lnu_fp_mul u_dropout (
+  lnu_fp_mul #(
+    .HOLD(HOLD)
+  ) u_dropout (
     .clk(clk),
     .enable(enable),
     .a(dh),
@@ -247,7 +271,7 @@ module lnu_lane_normalize (
     .product(output_value)
   );
 
-  // Round the outputs. A dropped element gives +0.
+  // Round the outputs. A dropped element gives +0; keep comes with the result, not with the operands.
   logic [15:0] output_narrow;
 
   lnu_fp32_to_bf16 u_narrow_output (
@@ -255,7 +279,7 @@ module lnu_lane_normalize (
     .result(output_narrow)
   );
 
-  assign norm = (backward_pipe[15] && !keep_pipe[15]) ? 16'h0000 : output_narrow;
+  assign norm = (backward_pipe[15] && !keep) ? 16'h0000 : output_narrow;
   assign res = res_pipe[15];
 
 endmodule

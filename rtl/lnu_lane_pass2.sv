@@ -71,10 +71,10 @@ module lnu_lane_pass2
   logic [LAST_POSITION:0] valid_pipe;
   logic [LAST_POSITION:0] row_pipe;
   logic [9:0]             index_0;
-  logic [15:0]            high_pipe [0:INPUT_POSITION];
-  logic [15:0]            low_pipe [0:INPUT_POSITION];
-  logic [15:0]            third_pipe [0:INPUT_POSITION];
-  logic [15:0]            gamma_pipe [0:INPUT_POSITION];
+  logic [15:0]            high_0;
+  logic [15:0]            low_0;
+  logic [15:0]            third_0;
+  logic [15:0]            gamma_0;
 
   always_ff @(posedge p2_clock) begin
     if (rst) begin
@@ -84,16 +84,10 @@ module lnu_lane_pass2
     end
     row_pipe <= {row_pipe[LAST_POSITION-1:0], row};
     index_0 <= index;
-    high_pipe[0] <= high_head[16 * field +: 16];
-    low_pipe[0] <= low_head[16 * field +: 16];
-    third_pipe[0] <= third_head[16 * field +: 16];
-    gamma_pipe[0] <= gamma_head[16 * field +: 16];
-    for (int position = 1; position <= INPUT_POSITION; position++) begin
-      high_pipe[position] <= high_pipe[position - 1];
-      low_pipe[position] <= low_pipe[position - 1];
-      third_pipe[position] <= third_pipe[position - 1];
-      gamma_pipe[position] <= gamma_pipe[position - 1];
-    end
+    high_0 <= high_head[16 * field +: 16];
+    low_0 <= low_head[16 * field +: 16];
+    third_0 <= third_head[16 * field +: 16];
+    gamma_0 <= gamma_head[16 * field +: 16];
   end
 
   // Select the hash keys for the first hash register at position 1; the set's last word may land with position 0
@@ -102,36 +96,43 @@ module lnu_lane_pass2
   assign hash_step = p2_step[row_pipe[0]];
   assign hash_element = {index_0, lane_id};
 
-  logic keep;
+  // Compare with the rate, then hold keep until normalize ends
+  logic keep_pipe [P2_KEEP_POSITION:LAST_POSITION];
 
   always_ff @(posedge p2_clock) begin
-    keep <= hash >= p2_rate[row_pipe[P2_KEEP_POSITION - 1]];
+    keep_pipe[P2_KEEP_POSITION] <= hash >= p2_rate[row_pipe[P2_KEEP_POSITION - 1]];
+    for (int position = P2_KEEP_POSITION + 1; position <= LAST_POSITION; position++) begin
+      keep_pipe[position] <= keep_pipe[position - 1];
+    end
+  end
+
+  // Copy the mode next to its loads. It changes only between rows, long before pass 2 of the new mode.
+  logic backward;
+
+  always_ff @(posedge clk) begin
+    backward <= lane_backward;
   end
 
   // Form the normalize operands
   logic [31:0] h;
-  logic [15:0] dy;
-  logic [15:0] gr;
-  logic [15:0] beta;
 
-  assign h = {high_pipe[INPUT_POSITION], lane_backward ? 16'h0000 : low_pipe[INPUT_POSITION]};
-  assign dy = low_pipe[INPUT_POSITION];
-  assign gr = third_pipe[INPUT_POSITION];
-  assign beta = third_pipe[INPUT_POSITION];
+  assign h = {high_0, backward ? 16'h0000 : low_0};
 
   // Clock the unit from the gated clock with its enable held high, so that it needs no enable
   // multiplexers. A reset cycle also moves it, but only contents that no valid bit marks.
-  lnu_lane_normalize u_normalize (
+  lnu_lane_normalize #(
+    .HOLD(1'b0)
+  ) u_normalize (
     .clk(p2_clock),
     .enable(1'b1),
-    .backward(lane_backward),
+    .backward(backward),
     .row(row_pipe[INPUT_POSITION]),
     .h(h),
-    .dy(dy),
-    .gr(gr),
-    .gamma(gamma_pipe[INPUT_POSITION]),
-    .beta(beta),
-    .keep(keep),
+    .dy(low_0),
+    .gr(third_0),
+    .gamma(gamma_0),
+    .beta(third_0),
+    .keep(keep_pipe[LAST_POSITION]),
     .mean(p2_mean),
     .rstd(p2_rstd),
     .gmean(p2_grad_mean),

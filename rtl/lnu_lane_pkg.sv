@@ -10,13 +10,13 @@ package lnu_lane_pkg;
   // Pass-1 stages, in cycles after L0
   localparam int P1_HASH_STAGE = 3;
   localparam int P1_KEEP_STAGE = P1_HASH_STAGE + MASK_HASH_LATENCY;
-  localparam int P1_DROPOUT_STAGE = P1_KEEP_STAGE;
+  localparam int P1_DROPOUT_STAGE = P1_KEEP_STAGE - DROPOUT_LATENCY;
   localparam int P1_GAMMA_STAGE = P1_DROPOUT_STAGE - 4;
   localparam int P1_WELFORD_STAGE = P1_DROPOUT_STAGE + DROPOUT_LATENCY;
 
-  // Pass-2 positions, in advances after the issue
+  // Pass-2 positions, in advances after the issue. Normalize starts at position 0 and takes keep at its last stage.
   localparam int P2_KEEP_POSITION = 1 + MASK_HASH_LATENCY;
-  localparam int P2_NORMALIZE_POSITION = P2_KEEP_POSITION;
+  localparam int P2_NORMALIZE_POSITION = 0;
 
   // The merge samples the counts of the pass-1 set in the cycle after Welford is done
   localparam int LANE_P1_DEPTH = P1_WELFORD_STAGE + WELFORD_DRAIN + 1;

@@ -192,7 +192,9 @@ module lnu_lane_welford (
   logic [31:0] gmean_kept;
   logic [31:0] g_share;
 
-  lnu_fp_mul u_mean_keep (
+  lnu_fp_mul #(
+    .HOLD(1'b0)
+  ) u_mean_keep (
     .clk(clk),
     .enable(1'b1),
     .a(mean_old),
@@ -200,7 +202,9 @@ module lnu_lane_welford (
     .product(mean_kept)
   );
 
-  lnu_fp_mul u_h_share (
+  lnu_fp_mul #(
+    .HOLD(1'b0)
+  ) u_h_share (
     .clk(clk),
     .enable(1'b1),
     .a(h_in),
@@ -208,7 +212,9 @@ module lnu_lane_welford (
     .product(h_share)
   );
 
-  lnu_fp_mul u_gmean_keep (
+  lnu_fp_mul #(
+    .HOLD(1'b0)
+  ) u_gmean_keep (
     .clk(clk),
     .enable(1'b1),
     .a(gmean_old),
@@ -216,15 +222,21 @@ module lnu_lane_welford (
     .product(gmean_kept)
   );
 
-  lnu_fp_mul u_g_share (
+  lnu_fp_mul #(
+    .A_WIDTH(24),
+    .B_WIDTH(16),
+    .HOLD(1'b0)
+  ) u_g_share (
     .clk(clk),
     .enable(1'b1),
-    .a(backward_in ? g_in : 32'h0),
-    .b(inverse),
+    .a(inverse),
+    .b(backward_in ? g_in : 32'h0),
     .product(g_share)
   );
 
-  lnu_fp_add u_mean_sum (
+  lnu_fp_add #(
+    .HOLD(1'b0)
+  ) u_mean_sum (
     .clk(clk),
     .enable(1'b1),
     .a(mean_kept),
@@ -233,7 +245,9 @@ module lnu_lane_welford (
     .sum(mean_sum)
   );
 
-  lnu_fp_add u_gmean_sum (
+  lnu_fp_add #(
+    .HOLD(1'b0)
+  ) u_gmean_sum (
     .clk(clk),
     .enable(1'b1),
     .a(gmean_kept),
@@ -260,7 +274,9 @@ module lnu_lane_welford (
   logic [31:0] delta_new;
   logic [31:0] gdelta_old;
 
-  lnu_fp_add u_delta_old (
+  lnu_fp_add #(
+    .HOLD(1'b0)
+  ) u_delta_old (
     .clk(clk),
     .enable(1'b1),
     .a(h_pipe[4]),
@@ -269,7 +285,9 @@ module lnu_lane_welford (
     .sum(delta_old)
   );
 
-  lnu_fp_add u_delta_new (
+  lnu_fp_add #(
+    .HOLD(1'b0)
+  ) u_delta_new (
     .clk(clk),
     .enable(1'b1),
     .a(h_pipe[4]),
@@ -278,7 +296,9 @@ module lnu_lane_welford (
     .sum(delta_new)
   );
 
-  lnu_fp_add u_gdelta_old (
+  lnu_fp_add #(
+    .HOLD(1'b0)
+  ) u_gdelta_old (
     .clk(clk),
     .enable(1'b1),
     .a(g_pipe[4]),
@@ -291,7 +311,9 @@ module lnu_lane_welford (
   logic [31:0] m2_term;
   logic [31:0] comoment_term;
 
-  lnu_fp_mul u_m2_term (
+  lnu_fp_mul #(
+    .HOLD(1'b0)
+  ) u_m2_term (
     .clk(clk),
     .enable(1'b1),
     .a(delta_old),
@@ -299,7 +321,9 @@ module lnu_lane_welford (
     .product(m2_term)
   );
 
-  lnu_fp_mul u_comoment_term (
+  lnu_fp_mul #(
+    .HOLD(1'b0)
+  ) u_comoment_term (
     .clk(clk),
     .enable(1'b1),
     .a(gdelta_old),
@@ -307,7 +331,9 @@ module lnu_lane_welford (
     .product(comoment_term)
   );
 
-  lnu_fp_add u_m2_sum (
+  lnu_fp_add #(
+    .HOLD(1'b0)
+  ) u_m2_sum (
     .clk(clk),
     .enable(1'b1),
     .a(m2_before),
@@ -316,7 +342,9 @@ module lnu_lane_welford (
     .sum(m2_sum)
   );
 
-  lnu_fp_add u_comoment_sum (
+  lnu_fp_add #(
+    .HOLD(1'b0)
+  ) u_comoment_sum (
     .clk(clk),
     .enable(1'b1),
     .a(comoment_before),
@@ -336,22 +364,12 @@ module lnu_lane_welford (
     end
   end
 
-  // Publish the row
-  always_ff @(posedge clk) begin
-    if (valid_pipe[11] && last_pipe[11]) begin
-      acc_mean <= mean_final;
-      acc_gmean <= gmean_final;
-      acc_m2 <= {m2_state[3], m2_state[2], m2_state[1], m2_state[0]};
-      acc_comoment <= {comoment_state[3], comoment_state[2], comoment_state[1], comoment_state[0]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      done <= 1'b0;
-    end else begin
-      done <= valid_pipe[11] && last_pipe[11];
-    end
-  end
+  // Publish the row. M2 and C are final in the state registers for exactly this cycle, and the
+  // merge copies them at the same edge.
+  assign done = valid_pipe[11] && last_pipe[11];
+  assign acc_mean = mean_final;
+  assign acc_gmean = gmean_final;
+  assign acc_m2 = {m2_state[3], m2_state[2], m2_state[1], m2_state[0]};
+  assign acc_comoment = {comoment_state[3], comoment_state[2], comoment_state[1], comoment_state[0]};
 
 endmodule

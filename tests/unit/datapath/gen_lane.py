@@ -113,7 +113,8 @@ def welford(path, expected_path, rng):
                         h_values.append(widen(bf16(rng, special=special, spread=4)))
                     else:
                         h_values.append(fp32(rng, special=special, spread=4, center=center))
-                    g_values.append(fp32(rng, special=special, spread=4, center=center))
+                    # g is dy * gamma, a product of two BF16 values, as the lane forms it
+                    g_values.append(fp.fmul(widen(bf16(rng, special=special, spread=4)), widen(bf16(rng, special=special, spread=4))))
                 accumulators, _ = lnu_model.welford_lane(h_values, g_values if backward else None)
                 for index in range(width):
                     while gaps and rng.random() < 0.3:

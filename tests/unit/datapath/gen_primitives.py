@@ -106,6 +106,20 @@ def mul_cases(rng, count):
             b &= 0xFFFF0000
         cases.append((OP_MUL, a, b))
 
+    # Narrow operands: BF16 values and products of two BF16 values
+    for _ in range(count // 2):
+        a = random_value(rng)
+        b = random_value(rng)
+        shape = rng.random()
+        if shape < 0.4:
+            b &= 0xFFFF0000
+        elif shape < 0.7:
+            b &= 0xFFFFFF00
+        else:
+            a &= 0xFFFF0000
+            b &= 0xFFFF0000
+        cases.append((OP_MUL, a, b))
+
     # Products near 2**-126
     for _ in range(600):
         exponent_a = rng.randrange(1, 127)

@@ -52,6 +52,35 @@ module tb_fp_primitives;
     .product(product)
   );
 
+  // Narrow multipliers, checked on the vectors whose operands fit them
+  logic [31:0] product_24x16;
+  logic [31:0] product_24x8;
+  logic [31:0] product_8x8;
+
+  lnu_fp_mul #(.A_WIDTH(24), .B_WIDTH(16)) u_mul_24x16 (
+    .clk(clk),
+    .enable(enable),
+    .a(a),
+    .b(b),
+    .product(product_24x16)
+  );
+
+  lnu_fp_mul #(.A_WIDTH(24), .B_WIDTH(8)) u_mul_24x8 (
+    .clk(clk),
+    .enable(enable),
+    .a(a),
+    .b(b),
+    .product(product_24x8)
+  );
+
+  lnu_fp_mul #(.A_WIDTH(8), .B_WIDTH(8)) u_mul_8x8 (
+    .clk(clk),
+    .enable(enable),
+    .a(a),
+    .b(b),
+    .product(product_8x8)
+  );
+
   lnu_bf16_to_fp32 u_widen (
     .value(a[15:0]),
     .result(widened)
@@ -71,6 +100,24 @@ module tb_fp_primitives;
   int tag [LATENCY + 1];
   int errors = 0;
   int checked = 0;
+  int narrow_checked = 0;
+
+  // A finite nonzero operand fits a width when its fraction is zero below it
+  function automatic bit fits(input logic [31:0] value, input int width);
+    if (value[30:23] == 8'h00 || value[30:23] == 8'hFF) begin
+      return 1'b1;
+    end
+    return (value[22:0] & ((23'h1 << (24 - width)) - 23'h1)) == 23'h0;
+  endfunction
+
+  task automatic check_narrow(input int index, input logic [31:0] actual, input int a_width, input int b_width);
+    if (fits(vector_a[index], a_width) && fits(vector_b[index], b_width)) begin
+      if (actual !== vector_expected[index]) begin
+        report(index, actual);
+      end
+      narrow_checked++;
+    end
+  endtask
 
   function automatic bit busy();
     for (int stage = 0; stage < LATENCY; stage++) begin
@@ -148,6 +195,9 @@ module tb_fp_primitives;
             if (product !== vector_expected[tag[LATENCY]]) begin
               report(tag[LATENCY], product);
             end
+            check_narrow(tag[LATENCY], product_24x16, 24, 16);
+            check_narrow(tag[LATENCY], product_24x8, 24, 8);
+            check_narrow(tag[LATENCY], product_8x8, 8, 8);
           end else if (sum !== vector_expected[tag[LATENCY]]) begin
             report(tag[LATENCY], sum);
           end
@@ -175,8 +225,8 @@ module tb_fp_primitives;
       end
     end
 
-    $display("tb_fp_primitives: %0d checked, %0d errors", checked, errors);
-    if (errors == 0 && checked == vector_count) begin
+    $display("tb_fp_primitives: %0d checked, %0d narrow products checked, %0d errors", checked, narrow_checked, errors);
+    if (errors == 0 && checked == vector_count && narrow_checked > 0) begin
       $display("PASS tb_fp_primitives");
     end else begin
       $display("FAIL tb_fp_primitives");

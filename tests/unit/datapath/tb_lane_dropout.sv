@@ -99,11 +99,13 @@ module tb_lane_dropout;
         b = vector_b[cycle];
         c = vector_c[cycle];
         gamma = vector_gamma[cycle];
-        keep = vector_keep[cycle];
         scale = vector_scale[cycle];
       end else begin
-        {backward, a, b, c, gamma, keep, scale} = {$urandom(), $urandom(), $urandom(), 2'b00};
+        {backward, a, b, c, gamma, scale} = {$urandom(), $urandom(), $urandom(), 1'b0};
       end
+
+      // Present keep with the result that the next check reads, not with the operands
+      keep = (cycle + 1 >= LATENCY && cycle + 1 - LATENCY < vector_count) ? vector_keep[cycle + 1 - LATENCY] : 1'($urandom());
       if (cycle % 5000 == 0) begin
         $display("tb_lane_dropout: cycle %0d", cycle);
       end

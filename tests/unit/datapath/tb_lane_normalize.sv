@@ -158,15 +158,17 @@ module tb_lane_normalize;
         gr = vector_gr[next];
         gamma = vector_gamma[next];
         beta = vector_beta[next];
-        keep = vector_keep[next];
         tag[0] = next;
         next++;
         if (next % 5000 == 0) begin
           $display("tb_lane_normalize: %0d of %0d issued", next, vector_count);
         end
       end else begin
-        {backward, row, keep, h, dy, gr, gamma, beta} = 99'({$urandom(), $urandom(), $urandom(), $urandom()});
+        {backward, row, h, dy, gr, gamma, beta} = 98'({$urandom(), $urandom(), $urandom(), $urandom()});
       end
+
+      // Present keep with the result that the next enabled edge brings out
+      keep = (enable && tag[LATENCY - 1] >= 0) ? vector_keep[tag[LATENCY - 1]] : 1'($urandom());
     end
 
     $display("tb_lane_normalize: %0d checked, %0d errors", checked, errors);
