@@ -338,7 +338,7 @@ module lnu_tb;
     int offset;
     bit last;
 
-    // Hold a beat until it is taken
+    // Drop the valids in a reset, else hold a beat until it is taken
     if (src_hold)
       src_valid[stream] = 1'b0;
     if (src_hold || src_valid[stream])
@@ -377,7 +377,7 @@ module lnu_tb;
       end
     endcase
     last = beat == in_beats(row) - 1;
-    if (row_word(row, R_FAULT_BEAT) == beat + 1 && row_word(row, R_FAULT_STREAMS)[stream])
+    if (row_word(row, R_FAULT_BEAT) == beat + 1 && ((row_word(row, R_FAULT_STREAMS) >> stream) & 1) != 0)
       last = !last;
     src_last[stream] = last;
     src_valid[stream] = 1'b1;

@@ -97,7 +97,7 @@ class Run:
         self.add_beats("act", values)
         self.rows.append(record)
 
-    def data(self, profile="normal", fault_beat=None, fault_streams=0, offset=0.0, act_offset=0.0, aligned=False,
+    def data(self, profile="normal", fault_beat=None, fault_streams=0, offset=0.0, act_offset=0.0, aligned=None,
              patch=None):
         config = dict(self.config)
         width = config["width"]
@@ -119,7 +119,7 @@ class Run:
             gr = self.values(width, profile, 0.0, 0.25)
             h = self.values(width, profile, offset, 1.5)
             if aligned:
-                self.align_gradient(dy, gr, h, gamma, offset)
+                self.align_gradient(dy, gr, h, gamma, offset, *aligned)
             inputs = {"act": dy, "res": gr, "sum": h}
             self.apply(inputs, patch)
             result = lnu_model.backward_row(config, token, dy, gr, h, gamma)
@@ -132,12 +132,12 @@ class Run:
         self.rows.append(record)
 
     @staticmethod
-    def align_gradient(dy, gr, h, gamma, offset):
+    def align_gradient(dy, gr, h, gamma, offset, slope, intercept):
         """Make g nearly linear in h and gr zero, so that the pass-2 gradient cancels to a small residue."""
         for index, value in enumerate(h):
             scale = fp.bf16_to_float(gamma[index])
             if scale != 0.0:
-                dy[index] = fp.bf16_from_float((0.75 * (fp.bf16_to_float(value) - offset) + 0.1) / scale)
+                dy[index] = fp.bf16_from_float((slope * (fp.bf16_to_float(value) - offset) + intercept) / scale)
             gr[index] = 0
 
     @staticmethod
@@ -236,9 +236,11 @@ def backward(run):
     run.set(width=8192)
     run.data(offset=1.0, act_offset=-0.5)
 
-    # A gradient along the normalized input, which pass 2 cancels
+    # Gradients along the normalized input, which pass 2 cancels, the second close to its mean
     run.set(rate=0)
-    run.data(offset=20.0, aligned=True)
+    run.data(offset=20.0, aligned=(0.75, 0.1))
+    run.set(width=2048)
+    run.data(offset=20.0, aligned=(0.05, 4.0))
 
 
 def widths(run):
@@ -256,7 +258,8 @@ def widths(run):
 
     # Infinities and NaNs in the residual gradient stay in their own elements
     run.set(width=64)
-    run.data(patch={"res": {3: 0x7F80, 17: 0xFF80, 40: 0x7FC1, 63: 0xFFFF}})
+    special = {element: (0x7FC1, 0x7F80, 0xFF80, 0xFFFF)[element // 8 % 4] for element in range(32)}
+    run.data(patch={"res": special})
 
     # A NaN and an infinity in the output gradient, then a co-moment beyond the FP32 range
     run.data(patch={"act": {0: 0x7FC0, 8: 0xFF80}})
@@ -290,7 +293,7 @@ def backpressure(run):
         run.set(width=width)
         run.data(profile)
     run.set(mode=BACKWARD, width=2048, rate=40000)
-    run.data(offset=20.0, aligned=True)
+    run.data(offset=20.0, aligned=(0.75, 0.1))
     for width, profile in ((256, "wide"), (64, "bimodal"), (64, "normal"), (1024, "bimodal")):
         run.set(width=width)
         run.data(profile)
@@ -375,7 +378,8 @@ def replay(run):
     ]
     for index, key in enumerate(keys):
         run.set(**key)
-        run.data("bimodal" if index % 3 == 2 else "normal", offset=8.0 * (index % 2), aligned=index % 2 == 1)
+        run.data("bimodal" if index % 3 == 2 else "normal", offset=8.0 * (index % 2),
+                 aligned=(0.1, 2.0) if index % 2 else None)
 
 
 def workload(run):
