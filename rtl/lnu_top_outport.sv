@@ -135,9 +135,11 @@ module lnu_top_outport
         read_select <= ENTRIES'(1);
         count <= '0;
         valid <= 1'b0;
+        last <= 1'b0;
       end else begin
         if (load) begin
           read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
+          last <= head_last;
         end
         count <= count + {4'd0, half_written} - {3'd0, load, 1'b0};
         if (load) begin
@@ -164,9 +166,9 @@ module lnu_top_outport
       end
     end
 
+    // Capture the head beat
     always_ff @(posedge data_clock) begin
       data <= head_data;
-      last <= head_last;
     end
 
     assign used[stream] = count;
