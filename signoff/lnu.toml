@@ -23,6 +23,12 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The lane partition, by its placed abstract until the lane is routed
+[[macro]]
+name = "lnu_lane"
+lef = "build/flow/lnu_lane/abstract/lnu_lane.lef"
+lib = { slow = "build/flow/lnu_lane/abstract/lnu_lane_slow.lib", typical = "build/flow/lnu_lane/abstract/lnu_lane_typical.lib", fast = "build/flow/lnu_lane/abstract/lnu_lane_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

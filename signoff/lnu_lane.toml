@@ -37,3 +37,21 @@ reason = "return channel 3 has no channel 4 to feed on the west edge; the pin ex
 what = "constant_output"
 names = ["cmd_out_3"]
 reason = "command channel 3 is tied low so that the east neighbour's cmd_in_3 never floats"
+
+# Lane port budgets: every lane port is registered with no logic at the
+# edge, and the path outside the lane gets half of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
