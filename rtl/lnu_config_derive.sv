@@ -16,33 +16,44 @@ module lnu_config_derive (
   output logic [31:0] merge_half_3
 );
 
-  localparam logic [4:0] LAST_STEP = 5'd19;
+  localparam logic [3:0] LAST_ROUND = 4'd9;
   localparam logic [31:0] FP32_TWO = 32'h40000000;
 
   // Step counter
-  // The two reciprocals share the adder and multiplier on alternate steps,
-  // W on even steps and 65536 - rate on odd steps.
+  // The two reciprocals share the adder and multiplier in rounds of three
+  // steps: W in the first, 65536 - rate in the second, and none in the third,
+  // which covers the third cycle of a unit behind its operand registers.
   logic       busy;
-  logic [4:0] step;
-  logic [3:0] pair;
+  logic [3:0] round;
+  logic [1:0] phase;
   logic       rate_side;
+  logic       active;
+  logic       last;
 
-  assign pair = step[4:1];
-  assign rate_side = step[0];
+  assign rate_side = phase[0];
+  assign active = busy && !phase[1];
+  assign last = (round == LAST_ROUND) && (phase == 2'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
-      step <= 5'd0;
+      round <= 4'd0;
+      phase <= 2'd0;
       done <= 1'b0;
     end else begin
-      done <= busy && (step == LAST_STEP);
+      done <= busy && last;
       if (start) begin
         busy <= 1'b1;
-        step <= 5'd0;
+        round <= 4'd0;
+        phase <= 2'd0;
       end else if (busy) begin
-        busy <= (step != LAST_STEP);
-        step <= step + 5'd1;
+        busy <= !last;
+        if (phase == 2'd2) begin
+          round <= round + 4'd1;
+          phase <= 2'd0;
+        end else begin
+          phase <= phase + 2'd1;
+        end
       end
     end
   end
@@ -80,42 +91,37 @@ module lnu_config_derive (
   assign merge_half_2 = {width_divisor[31], width_divisor[30:23] - 8'd3, width_divisor[22:0]};
   assign merge_half_3 = {width_divisor[31], width_divisor[30:23] - 8'd2, width_divisor[22:0]};
 
-  // Split the divisor into m * 2**q, for this step and the next
-  // The operands of the next step are prepared in registers, so that neither
-  // the divisor choice nor the seed table sits in front of the adder or the
-  // multiplier. A start prepares the first step from the converted width.
-  logic [3:0]  pair_ahead;
-  logic        side_ahead;
+  // Split the divisor of this step into m * 2**q
+  logic [31:0] divisor;
   logic [3:0]  segment;
-  logic [31:0] divisor_ahead;
-  logic [3:0]  segment_ahead;
-  logic [31:0] divisor_m_ahead;
-  logic [31:0] segment_start_ahead;
-  logic [31:0] estimate_ahead;
+  logic [31:0] divisor_m;
+  logic [31:0] segment_start;
+  logic [31:0] estimate;
+  logic [7:0]  exponent_shift;
 
-  assign pair_ahead = start ? 4'd0 : pair + {3'b000, rate_side};
-  assign side_ahead = !start && !rate_side;
-  assign segment = rate_side ? rate_divisor[22:19] : width_divisor[22:19];
-  assign divisor_ahead = start ? width_value : (side_ahead ? rate_divisor : width_divisor);
-  assign segment_ahead = divisor_ahead[22:19];
-  assign divisor_m_ahead = {divisor_ahead[31], 8'h7F, divisor_ahead[22:0]};
-  assign segment_start_ahead = {divisor_ahead[31], 8'h7F, segment_ahead, 19'h00000};
-  assign estimate_ahead = side_ahead ? scale : inv_width;
+  assign divisor = rate_side ? rate_divisor : width_divisor;
+  assign segment = divisor[22:19];
+  assign divisor_m = {divisor[31], 8'h7F, divisor[22:0]};
+  assign segment_start = {divisor[31], 8'h7F, segment, 19'h00000};
+  assign estimate = rate_side ? scale : inv_width;
+  assign exponent_shift = (rate_side ? 8'd143 : 8'd127) - divisor[30:23];
 
-  // Shared adder and multiplier
-  logic [31:0] add_a;
-  logic [31:0] add_b;
+  // Shared adder and multiplier behind operand registers
+  // A result appears on the unit output three steps after its operands are
+  // selected, which is the same step of the next round.
+  logic [31:0] add_x;
+  logic [31:0] add_y;
   logic        subtract;
   logic [31:0] sum;
-  logic [31:0] mul_a;
-  logic [31:0] mul_b;
+  logic [31:0] mul_x;
+  logic [31:0] mul_y;
   logic [31:0] product;
 
   lnu_fp_add u_add (
     .clk(clk),
     .enable(busy),
-    .a(add_a),
-    .b(add_b),
+    .a(add_x),
+    .b(add_y),
     .subtract(subtract),
     .sum(sum)
   );
@@ -123,54 +129,51 @@ module lnu_config_derive (
   lnu_fp_mul u_mul (
     .clk(clk),
     .enable(busy),
-    .a(mul_a),
-    .b(mul_b),
+    .a(mul_x),
+    .b(mul_y),
     .product(product)
   );
 
-  // Prepare the operands of the next step
-  // Each reciprocal takes one step of every pair:
-  //   pair 0: f = m - start, y = B[j]     pair 1: B[j] * f
-  //   pair 2: y = C[j] + B[j] * f         pair 3: m * y
-  //   pair 4: 2 - m * y                   pair 5: y * (2 - m * y)
-  //   pair 6: m * y                       pair 7: 2 - m * y
-  //   pair 8: y * (2 - m * y)             pair 9: y * 2**-q
-  logic [31:0] add_first;
-  logic [31:0] add_second;
-  logic [31:0] mul_second;
-  logic        add_second_held;
-  logic        mul_from_product;
-  logic [7:0]  exponent_shift;
-
+  // Select operands
+  // Each reciprocal takes one step of every round:
+  //   round 0: f = m - start, y = B[j]     round 1: B[j] * f
+  //   round 2: y = C[j] + B[j] * f         round 3: m * y
+  //   round 4: 2 - m * y                   round 5: y * (2 - m * y)
+  //   round 6: m * y                       round 7: 2 - m * y
+  //   round 8: y * (2 - m * y)             round 9: y * 2**-q
   always_ff @(posedge clk) begin
-    case (pair_ahead)
+    case (round)
       4'd0: begin
-        add_first <= divisor_m_ahead;
+        add_x <= divisor_m;
+        add_y <= segment_start;
+        subtract <= 1'b1;
+      end
+      4'd1, 4'd5, 4'd8: begin
+        mul_x <= sum;
+        mul_y <= estimate;
       end
       4'd2: begin
-        add_first <= lnu_tables_pkg::recip_intercept(segment_ahead);
+        add_x <= lnu_tables_pkg::recip_intercept(segment);
+        add_y <= product;
+        subtract <= 1'b0;
+      end
+      4'd3: begin
+        mul_x <= sum;
+        mul_y <= divisor_m;
+      end
+      4'd4, 4'd7: begin
+        add_x <= FP32_TWO;
+        add_y <= product;
+        subtract <= 1'b1;
+      end
+      4'd6: begin
+        mul_x <= product;
+        mul_y <= divisor_m;
       end
       default: begin
-        add_first <= FP32_TWO;
       end
     endcase
-    add_second <= segment_start_ahead;
-    add_second_held <= (pair_ahead == 4'd0);
-    subtract <= (pair_ahead != 4'd2);
-    exponent_shift <= (side_ahead ? 8'd143 : 8'd127) - divisor_ahead[30:23];
-    mul_from_product <= (pair_ahead == 4'd6);
-    if ((pair_ahead == 4'd3) || (pair_ahead == 4'd6)) begin
-      mul_second <= divisor_m_ahead;
-    end else begin
-      mul_second <= estimate_ahead;
-    end
   end
-
-  // Select operands
-  assign add_a = add_first;
-  assign add_b = add_second_held ? add_second : product;
-  assign mul_a = mul_from_product ? product : sum;
-  assign mul_b = mul_second;
 
   // Apply 2**-q on the exponent, with the factor 2**16 for scale
   logic [31:0] scaled;
@@ -179,7 +182,7 @@ module lnu_config_derive (
   assign scaled = {product[31], product[30:23] + exponent_shift, product[22:0]};
 
   always_comb begin
-    case (pair)
+    case (round)
       4'd0: estimate_next = lnu_tables_pkg::recip_slope(segment);
       4'd3: estimate_next = sum;
       4'd6: estimate_next = product;
@@ -189,7 +192,7 @@ module lnu_config_derive (
 
   // Keep each estimate in its output register
   always_ff @(posedge clk) begin
-    if (busy && ((pair == 4'd0) || (pair == 4'd3) || (pair == 4'd6) || (pair == 4'd9))) begin
+    if (active && ((round == 4'd0) || (round == 4'd3) || (round == 4'd6) || (round == 4'd9))) begin
       if (rate_side) begin
         scale <= estimate_next;
       end else begin

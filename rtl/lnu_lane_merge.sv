@@ -18,15 +18,16 @@ module lnu_lane_merge (
   output logic [31:0]  comoment
 );
 
-  localparam int WORDS = 18;
-  localparam logic [4:0] LAST_STEP = 5'd25;
+  localparam int WORDS = 17;
+  localparam logic [4:0] LAST_STEP = 5'd26;
+  localparam logic [4:0] MEAN_STEP = 5'd21;
+  localparam logic [4:0] GMEAN_STEP = 5'd24;
+  localparam logic [4:0] M2_STEP = 5'd25;
+  localparam logic [4:0] COMOMENT_STEP = 5'd26;
 
-  // Step counter, eight steps a merge
+  // Step counter
   logic       busy;
   logic [4:0] step;
-  logic [2:0] slot;
-
-  assign slot = step[2:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,38 +47,36 @@ module lnu_lane_merge (
   end
 
   // Sample the merge counts and mode
-  // The multiplier takes n/2 from merge_count, which moves on to W/32 before
-  // the second-level merge.
-  logic [31:0] merge_count;
+  logic [31:0] half_count_q;
   logic [31:0] count_q;
   logic        backward_q;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      merge_count <= half_count;
+      half_count_q <= half_count;
       count_q <= count;
       backward_q <= backward;
-    end else if (busy && (step == 5'd15)) begin
-      merge_count <= count_q;
     end
   end
 
-  // Shared adder and multiplier
-  logic [31:0] add_a;
-  logic [31:0] add_b;
+  // Shared adder and multiplier behind operand registers
+  // Operands are registered in front of every unit, so that no select sits
+  // on an adder or multiplier input. A result leaves its unit three steps
+  // after its operands are selected.
+  logic [31:0] add_x;
+  logic [31:0] add_y;
   logic        subtract;
   logic [31:0] sum;
   logic [31:0] sum_half;
-  logic [31:0] mul_a;
-  logic [31:0] mul_b;
+  logic [31:0] mul_x;
+  logic [31:0] mul_y;
   logic [31:0] product;
-  logic [31:0] mean_difference;
 
   lnu_fp_add u_add (
     .clk(clk),
     .enable(busy),
-    .a(add_a),
-    .b(add_b),
+    .a(add_x),
+    .b(add_y),
     .subtract(subtract),
     .sum(sum)
   );
@@ -85,8 +84,8 @@ module lnu_lane_merge (
   lnu_fp_mul u_mul (
     .clk(clk),
     .enable(busy),
-    .a(mul_a),
-    .b(mul_b),
+    .a(mul_x),
+    .b(mul_y),
     .product(product)
   );
 
@@ -95,119 +94,251 @@ module lnu_lane_merge (
     .result(sum_half)
   );
 
-  // Operand line
-  // The line shifts down one word every cycle. Accumulator j starts in words
-  // 4j+2 to 4j+5 (mean, gmean, M2, co-moment), so that the adder finds the
-  // pair it needs at words 6 and 2, and two steps later at words 4 and 0.
-  // The first-level results re-enter the line at the word that brings them
-  // to the same taps in time for the second-level merge.
-  logic [31:0] operands [WORDS];
-  logic [31:0] operands_next [WORDS];
-  logic [31:0] result_word;
+  // Select operands
+  // The store holds the accumulator words at first (mean, M2, gmean and
+  // co-moment of accumulator j at words j, j+4, j+8 and j+12). The merges of
+  // 0 with 1, 2 with 3 and then of the two results reuse the words as they
+  // fall free.
+  logic [31:0] store [WORDS];
 
-  assign result_word = slot[2] ? sum_half : sum;
-
-  always_comb begin
-    for (int word = 0; word < WORDS - 1; word++) begin
-      operands_next[word] = operands[word + 1];
-    end
-    operands_next[WORDS - 1] = 32'h0;
+  always_ff @(posedge clk) begin
     case (step)
-      5'd4, 5'd5: operands_next[13] = result_word;
-      5'd8, 5'd9: operands_next[11] = result_word;
-      5'd12, 5'd13: operands_next[9] = result_word;
-      5'd16, 5'd17: operands_next[7] = result_word;
+      5'd0: begin  // dm 0-1
+        add_x <= store[1];
+        add_y <= store[0];
+        subtract <= 1'b1;
+      end
+      5'd1: begin  // dg 0-1
+        add_x <= store[9];
+        add_y <= store[8];
+        subtract <= 1'b1;
+      end
+      5'd2: begin  // dm 2-3
+        add_x <= store[3];
+        add_y <= store[2];
+        subtract <= 1'b1;
+      end
+      5'd3: begin  // dm * dm 0-1, dg 2-3
+        mul_x <= sum;
+        mul_y <= sum;
+        add_x <= store[11];
+        add_y <= store[10];
+        subtract <= 1'b1;
+      end
+      5'd4: begin  // mean sum 0-1, dg * dm 0-1
+        add_x <= store[0];
+        add_y <= store[1];
+        subtract <= 1'b0;
+        mul_x <= sum;
+        mul_y <= store[16];
+      end
+      5'd5: begin  // gmean sum 0-1, dm * dm 2-3
+        add_x <= store[8];
+        add_y <= store[9];
+        subtract <= 1'b0;
+        mul_x <= sum;
+        mul_y <= sum;
+      end
+      5'd6: begin  // mean sum 2-3, dg * dm 2-3
+        add_x <= store[2];
+        add_y <= store[3];
+        subtract <= 1'b0;
+        mul_x <= sum;
+        mul_y <= store[0];
+      end
+      5'd7: begin  // dm * dm * n/2 0-1, gmean sum 2-3
+        mul_x <= store[0];
+        mul_y <= half_count_q;
+        add_x <= store[10];
+        add_y <= store[11];
+        subtract <= 1'b0;
+      end
+      5'd8: begin  // M2 pair 0-1, dg * dm * n/2 0-1
+        add_x <= store[4];
+        add_y <= store[5];
+        subtract <= 1'b0;
+        mul_x <= store[0];
+        mul_y <= half_count_q;
+      end
+      5'd9: begin  // C pair 0-1, dm * dm * n/2 2-3
+        add_x <= store[12];
+        add_y <= store[13];
+        subtract <= 1'b0;
+        mul_x <= store[0];
+        mul_y <= half_count_q;
+      end
+      5'd10: begin  // M2 pair 2-3, dg * dm * n/2 2-3
+        add_x <= store[6];
+        add_y <= store[7];
+        subtract <= 1'b0;
+        mul_x <= store[0];
+        mul_y <= half_count_q;
+      end
+      5'd11: begin  // C pair 2-3
+        add_x <= store[14];
+        add_y <= store[15];
+        subtract <= 1'b0;
+      end
+      5'd12: begin  // dm 0-3
+        add_x <= store[3];
+        add_y <= store[1];
+        subtract <= 1'b1;
+      end
+      5'd13: begin  // dg 0-3
+        add_x <= store[4];
+        add_y <= store[2];
+        subtract <= 1'b1;
+      end
+      5'd14: begin  // M2 0-1
+        add_x <= store[5];
+        add_y <= store[0];
+        subtract <= 1'b0;
+      end
+      5'd15: begin  // C 0-1, dm * dm 0-3
+        add_x <= store[7];
+        add_y <= store[6];
+        subtract <= 1'b0;
+        mul_x <= sum;
+        mul_y <= sum;
+      end
+      5'd16: begin  // M2 2-3, dg * dm 0-3
+        add_x <= store[9];
+        add_y <= store[8];
+        subtract <= 1'b0;
+        mul_x <= sum;
+        mul_y <= store[5];
+      end
+      5'd17: begin  // C 2-3
+        add_x <= store[0];
+        add_y <= store[10];
+        subtract <= 1'b0;
+      end
+      5'd18: begin  // mean sum 0-3, dm * dm * n/2 0-3
+        add_x <= store[1];
+        add_y <= store[3];
+        subtract <= 1'b0;
+        mul_x <= product;
+        mul_y <= count_q;
+      end
+      5'd19: begin  // M2 pair 0-3, dg * dm * n/2 0-3
+        add_x <= store[0];
+        add_y <= sum;
+        subtract <= 1'b0;
+        mul_x <= product;
+        mul_y <= count_q;
+      end
+      5'd20: begin  // C pair 0-3
+        add_x <= store[1];
+        add_y <= sum;
+        subtract <= 1'b0;
+      end
+      5'd21: begin  // gmean sum 0-3
+        add_x <= store[2];
+        add_y <= store[4];
+        subtract <= 1'b0;
+      end
+      5'd22: begin  // M2 0-3
+        add_x <= sum;
+        add_y <= store[0];
+        subtract <= 1'b0;
+      end
+      5'd23: begin  // C 0-3
+        add_x <= sum;
+        add_y <= store[0];
+        subtract <= 1'b0;
+      end
       default: begin
       end
     endcase
   end
 
+  // Load the accumulator words, then write the results that are read later
   always_ff @(posedge clk) begin
-    for (int word = 0; word < WORDS; word++) begin
-      operands[word] <= operands_next[word];
-    end
     if (start) begin
       for (int index = 0; index < 4; index++) begin
-        operands[4 * index + 2] <= acc_mean[32 * index +: 32];
-        operands[4 * index + 3] <= acc_gmean[32 * index +: 32];
-        operands[4 * index + 4] <= acc_m2[32 * index +: 32];
-        operands[4 * index + 5] <= acc_comoment[32 * index +: 32];
+        store[index] <= acc_mean[32 * index +: 32];
+        store[index + 4] <= acc_m2[32 * index +: 32];
+        store[index + 8] <= acc_gmean[32 * index +: 32];
+        store[index + 12] <= acc_comoment[32 * index +: 32];
       end
-    end
-  end
-
-  // Decode the operand selects one step ahead
-  // The selects leave flip-flops, one set for each port, which keeps the step
-  // decode out of the adder and multiplier input paths.
-  logic [2:0] slot_ahead;
-  logic       add_a_far;
-  logic       add_a_near;
-  logic       add_a_results;
-  logic       add_b_far;
-  logic       add_b_near;
-  logic       add_b_results;
-  logic       mul_from_product;
-  logic       mul_by_sum;
-  logic       mul_by_difference;
-  logic       mul_by_count;
-
-  assign slot_ahead = start ? 3'd0 : slot + 3'd1;
-
-  always_ff @(posedge clk) begin
-    add_a_far <= (slot_ahead <= 3'd1);
-    add_a_near <= (slot_ahead >= 3'd2) && (slot_ahead <= 3'd5);
-    add_a_results <= (slot_ahead >= 3'd6);
-    add_b_far <= (slot_ahead <= 3'd1);
-    add_b_near <= (slot_ahead >= 3'd2) && (slot_ahead <= 3'd5);
-    add_b_results <= (slot_ahead >= 3'd6);
-    subtract <= (slot_ahead <= 3'd1);
-    mul_from_product <= (slot_ahead == 3'd4) || (slot_ahead == 3'd5);
-    mul_by_sum <= (slot_ahead <= 3'd2) || (slot_ahead >= 3'd6);
-    mul_by_difference <= (slot_ahead == 3'd3);
-    mul_by_count <= (slot_ahead == 3'd4) || (slot_ahead == 3'd5);
-  end
-
-  // Select adder operands
-  // Slots 0 and 1 form dm and dg from words 6 and 2. Slots 2 to 5 form the
-  // sums and the M2 and C pairs from words 4 and 0, and slots 6 and 7 close
-  // M2 and C with the products.
-  assign add_a = ({32{add_a_far}} & operands[6]) | ({32{add_a_near}} & operands[4]) | ({32{add_a_results}} & sum);
-  assign add_b = ({32{add_b_far}} & operands[2]) | ({32{add_b_near}} & operands[0]) | ({32{add_b_results}} & product);
-
-  // Select multiplier operands
-  assign mul_a = mul_from_product ? product : sum;
-  assign mul_b = ({32{mul_by_sum}} & sum) | ({32{mul_by_difference}} & mean_difference) | ({32{mul_by_count}} & merge_count);
-
-  // Hold dm for dg * dm
-  always_ff @(posedge clk) begin
-    if (busy && (slot == 3'd2)) begin
-      mean_difference <= sum;
+    end else if (busy) begin
+      case (step)
+        5'd3: begin
+          store[16] <= sum;
+        end
+        5'd5: begin
+          store[0] <= sum;
+        end
+        5'd6: begin
+          store[0] <= product;
+        end
+        5'd7: begin
+          store[0] <= product;
+          store[1] <= sum_half;
+        end
+        5'd8: begin
+          store[0] <= product;
+          store[2] <= sum_half;
+        end
+        5'd9: begin
+          store[0] <= product;
+          store[3] <= sum_half;
+        end
+        5'd10: begin
+          store[0] <= product;
+          store[4] <= sum_half;
+        end
+        5'd11: begin
+          store[5] <= sum;
+          store[6] <= product;
+        end
+        5'd12: begin
+          store[7] <= sum;
+          store[8] <= product;
+        end
+        5'd13: begin
+          store[9] <= sum;
+          store[10] <= product;
+        end
+        5'd14: begin
+          store[0] <= sum;
+        end
+        5'd15: begin
+          store[5] <= sum;
+        end
+        5'd17: begin
+          store[0] <= sum;
+        end
+        5'd18: begin
+          store[1] <= sum;
+        end
+        5'd21: begin
+          store[0] <= product;
+        end
+        5'd22: begin
+          store[0] <= product;
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
   // Capture the lane statistics
   always_ff @(posedge clk) begin
     if (busy) begin
-      case (step)
-        5'd20: begin
-          mean <= sum_half;
-        end
-        5'd21: begin
-          if (backward_q) begin
-            gmean <= sum_half;
-          end
-        end
-        5'd24: begin
-          m2 <= sum;
-        end
-        5'd25: begin
-          if (backward_q) begin
-            comoment <= sum;
-          end
-        end
-        default: begin
-        end
-      endcase
+      if (step == MEAN_STEP) begin
+        mean <= sum_half;
+      end
+      if (backward_q && (step == GMEAN_STEP)) begin
+        gmean <= sum_half;
+      end
+      if (step == M2_STEP) begin
+        m2 <= sum;
+      end
+      if (backward_q && (step == COMOMENT_STEP)) begin
+        comoment <= sum;
+      end
     end
   end
 
