@@ -1,0 +1,180 @@
+# Pleiku-LNU implementation flow
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 6
+export TMPDIR ?= /tmp
+
+BUILD := build/flow
+STAGE := python3 flow/stage.py
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+CHECK := openroad -python -no_splash -exit flow/check_floorplan.py
+STAGE_VARIABLES := NUM_CORES LEVEL INPUT_DB OUTPUT_DB CORNER MODE
+
+# Sources as each level's design file lists them, so that a change to the
+# other level's RTL does not synthesize a level again
+PACKAGES := $(addprefix rtl/,lnu_pkg.sv lnu_fp_pkg.sv lnu_lane_pkg.sv lnu_tables_pkg.sv)
+RTL := $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+LANE_LISTED := $(call DESIGN_FILES,designs/lnu_lane.json)
+TOP_LISTED := $(call DESIGN_FILES,designs/lnu.json)
+export LANE_SOURCES ?= $(or $(LANE_LISTED),$(PACKAGES) $(RTL))
+export TOP_SOURCES ?= $(or $(TOP_LISTED),$(PACKAGES) $(RTL))
+
+# A stage fails on these messages: a constraint that matches nothing, an
+# open supply, and a port or endpoint without a constraint
+FAIL_ON := --fail-on 'not found' --fail-on 'PSM-0069' --fail-on 'unconstrained endpoint' \
+  --fail-on 'missing set_(input|output)_delay'
+
+# One OpenROAD stage from a database to the next:
+# $(call stage,NAME,ENVIRONMENT,INPUT,OUTPUT,SCRIPT,OTHER INPUTS)
+define stage
+	@$(2) INPUT_DB=$(3) OUTPUT_DB=$(4) \
+	$(STAGE) $(1) --output $(4) --log $(dir $(4))logs/$(notdir $(basename $(4))).log $(FAIL_ON) \
+	  --variables $(STAGE_VARIABLES) --inputs $(3) flow/common.tcl $(5) $(6) \
+	  -- $(OPENROAD) $(5)
+endef
+
+.PHONY: all lane top ci-lane ci-check clean-lane clean-top
+all: lane top
+
+# ---------------------------------------------------------------------------
+# Lane partition
+
+LANE := $(BUILD)/lnu_lane
+LANE_ENV := LEVEL=lnu_lane
+LANE_SETTINGS := flow/lnu_lane/settings.tcl
+LANE_SDC := constraints/lnu_lane.func.sdc
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-taps lane-scan lane-global-place
+.PHONY: lane-stitch lane-place lane-timing lane-abstract lane-check
+
+lane-synth:
+	@$(STAGE) synth --output $(LANE)/1_synth.v --log $(LANE)/logs/1_synth.log \
+	  --inputs $(LANE_SOURCES) flow/lnu_lane/config.mk flow/synth.sh \
+	  -- flow/synth.sh lnu_lane
+
+lane-floorplan: lane-synth
+	$(call stage,floorplan,$(LANE_ENV),$(LANE)/1_synth.v,$(LANE)/2_floorplan.odb,flow/lane_floorplan.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+
+lane-pdn: lane-floorplan
+	$(call stage,pdn,$(LANE_ENV),$(LANE)/2_floorplan.odb,$(LANE)/3_pdn.odb,flow/lane_pdn.tcl,$(LANE_SETTINGS) flow/lane_pins.tcl)
+
+lane-taps: lane-pdn
+	$(call stage,taps,$(LANE_ENV),$(LANE)/3_pdn.odb,$(LANE)/4_taps.odb,flow/taps.tcl,$(LANE_SETTINGS))
+
+lane-scan: lane-taps
+	$(call stage,scan-swap,$(LANE_ENV),$(LANE)/4_taps.odb,$(LANE)/5_scan.odb,flow/scan_swap.tcl,$(LANE_SETTINGS))
+
+lane-global-place: lane-scan
+	$(call stage,global-place,$(LANE_ENV),$(LANE)/5_scan.odb,$(LANE)/6_global_place.odb,flow/global_place.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+
+lane-stitch: lane-global-place
+	$(call stage,scan-stitch,$(LANE_ENV),$(LANE)/6_global_place.odb,$(LANE)/7_stitch.odb,flow/scan_stitch.tcl,$(LANE_SETTINGS))
+
+lane-place: lane-stitch
+	$(call stage,detail-place,$(LANE_ENV),$(LANE)/7_stitch.odb,$(LANE)/8_place.odb,flow/detail_place.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+
+lane-timing: lane-place
+	$(call stage,timing-func,$(LANE_ENV) MODE=func,$(LANE)/8_place.odb,$(LANE)/reports/timing.func.txt,flow/report_timing.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+	$(call stage,timing-shift,$(LANE_ENV) MODE=shift,$(LANE)/8_place.odb,$(LANE)/reports/timing.shift.txt,flow/report_timing.tcl,$(LANE_SETTINGS) constraints/lnu_lane.shift.sdc)
+
+lane-abstract: lane-place
+	$(call stage,abstract-slow,$(LANE_ENV) CORNER=slow,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_slow.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+	$(call stage,abstract-typical,$(LANE_ENV) CORNER=typical,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_typical.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+	$(call stage,abstract-fast,$(LANE_ENV) CORNER=fast,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_fast.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+	$(call stage,abstract-typical,$(LANE_ENV) CORNER=typical,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_typical.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+
+lane-check: lane-place
+	$(CHECK) --level lnu_lane --database $(LANE)/8_place.odb
+
+lane: lane-timing lane-abstract lane-check
+
+clean-lane:
+	rm -rf $(LANE)
+
+# ---------------------------------------------------------------------------
+# Top level, with the lanes as abstracts
+
+TOP := $(BUILD)/lnu
+TOP_ENV := LEVEL=lnu
+TOP_SETTINGS := flow/lnu/settings.tcl
+TOP_SDC := constraints/lnu.func.sdc
+ABSTRACT := $(LANE)/abstract/lnu_lane.lef $(LANE)/abstract/lnu_lane_slow.lib $(LANE)/abstract/lnu_lane_fast.lib
+
+.PHONY: top-synth top-floorplan top-pdn top-taps top-scan top-global-place
+.PHONY: top-stitch top-place top-timing top-route top-check
+
+top-synth:
+	@$(STAGE) synth --output $(TOP)/1_synth.v --log $(TOP)/logs/1_synth.log \
+	  --inputs $(TOP_SOURCES) flow/lnu/config.mk flow/synth.sh \
+	  -- flow/synth.sh lnu
+
+top-floorplan: top-synth lane-abstract
+	$(call stage,floorplan,$(TOP_ENV),$(TOP)/1_synth.v,$(TOP)/2_floorplan.odb,flow/top_floorplan.tcl,$(TOP_SETTINGS) $(TOP_SDC) $(ABSTRACT))
+
+top-pdn: top-floorplan
+	$(call stage,pdn,$(TOP_ENV),$(TOP)/2_floorplan.odb,$(TOP)/3_pdn.odb,flow/top_pdn.tcl,$(TOP_SETTINGS) flow/top_pins.tcl)
+
+top-taps: top-pdn
+	$(call stage,taps,$(TOP_ENV),$(TOP)/3_pdn.odb,$(TOP)/4_taps.odb,flow/taps.tcl,$(TOP_SETTINGS))
+
+top-scan: top-taps
+	$(call stage,scan-swap,$(TOP_ENV),$(TOP)/4_taps.odb,$(TOP)/5_scan.odb,flow/scan_swap.tcl,$(TOP_SETTINGS))
+
+top-global-place: top-scan
+	$(call stage,global-place,$(TOP_ENV),$(TOP)/5_scan.odb,$(TOP)/6_global_place.odb,flow/global_place.tcl,$(TOP_SETTINGS) $(TOP_SDC) $(ABSTRACT))
+
+top-stitch: top-global-place
+	$(call stage,scan-stitch,$(TOP_ENV),$(TOP)/6_global_place.odb,$(TOP)/7_stitch.odb,flow/scan_stitch.tcl,$(TOP_SETTINGS))
+
+top-place: top-stitch
+	$(call stage,detail-place,$(TOP_ENV),$(TOP)/7_stitch.odb,$(TOP)/8_place.odb,flow/detail_place.tcl,$(TOP_SETTINGS) $(TOP_SDC) $(ABSTRACT))
+
+top-timing: top-place
+	$(call stage,timing-func,$(TOP_ENV) MODE=func,$(TOP)/8_place.odb,$(TOP)/reports/timing.func.txt,flow/report_timing.tcl,$(TOP_SETTINGS) $(TOP_SDC) $(ABSTRACT))
+	$(call stage,timing-shift,$(TOP_ENV) MODE=shift,$(TOP)/8_place.odb,$(TOP)/reports/timing.shift.txt,flow/report_timing.tcl,$(TOP_SETTINGS) constraints/lnu.shift.sdc $(ABSTRACT))
+
+top-route: top-place
+	$(call stage,trial-route,$(TOP_ENV),$(TOP)/8_place.odb,$(TOP)/9_trial_route.odb,flow/top_route.tcl,$(TOP_SETTINGS) $(TOP_SDC) $(ABSTRACT))
+
+top-check: top-place
+	$(CHECK) --level lnu --database $(TOP)/8_place.odb
+
+top: top-timing top-route top-check
+
+clean-top:
+	rm -rf $(TOP)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+
+ci-lane: lane-place lane-check
+
+ci-check:
+	$(CHECK) --level lnu_lane --database $(LANE)/8_place.odb
+
+# Model, tables and vectors
+.PHONY: ci ci-model ci-units ci-function ci-early
+ci-model:
+	python3 -m unittest discover -s tests/model
+	python3 model/tables.py --check
+	python3 tests/cases/generate.py --check
+
+# Unit benches of the arithmetic, the clocking and the four-state reset
+ci-units:
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/sequenced/run.sh
+	bash tests/unit/config/run.sh
+	bash tests/reset_x/run.sh
+
+# Sign-off of the function at both levels: lock, design, bench and mutants
+ci-function:
+	signoff run signoff/lnu.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_lnu
+	signoff run signoff/lnu_lane.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_lnu_lane
+
+# Constraints and taps of the placed lane, and of the top's netlist
+ci-early: lane-place lane-abstract top-synth
+	signoff run signoff/lnu_lane.toml --early $(LANE)/8_place.odb -j $(NUM_CORES) --out build/signoff/ci_lnu_lane_early
+	signoff run signoff/lnu.toml --early $(TOP)/1_synth.v -j $(NUM_CORES) --out build/signoff/ci_lnu_early
+
+ci: ci-model ci-units ci-function ci-lane ci-early

@@ -1,0 +1,333 @@
+Pleiku-LNU floorplan
+====================
+
+Pleiku-LNU is laid out as a long rectangle. A column of top-level logic at
+the west end holds the port registers, and two rows of four abutted lane
+partitions fill the rest: ``u_lane0`` to ``u_lane3`` in the north row, upright,
+and ``u_lane4`` to ``u_lane7`` in the south row, mirrored about the x axis. A
+plain channel between the rows carries the clock trunk and the lanes' clock,
+scan and lane-number pins, and a narrow strip at the east end takes the clock
+entry and the ties of the far lanes' east inputs.
+
+The flow recomputes the lane outline from every synthesis until the RTL is
+frozen, so the figures below follow the current RTL.
+
+Lane outline
+------------
+
+The lane is as wide as its macro band and as tall as 54% utilization needs.
+Utilization counts standard cells, taps and macros over the core area. The
+cells are counted from the synthesized netlist, with the growth of the scan
+swap and an allowance for what the flow adds later.
+
+* The scan swap replaces every ``DFFHQNx`` by the ``SDFHx`` of the same drive,
+  which is 0.27 um wider. The flow adds that growth exactly.
+* The allowance is 20% of the scan netlist's cell area. It covers port
+  buffers, electrical and timing repair, the clock tree, and the hold buffers
+  at the SRAM inputs (about five buffers an input, 612 inputs a lane).
+* Taps are estimated as one every 25 um of each row plus two end caps.
+
+.. list-table:: Lane outline at the current RTL
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cells
+     - 104,149 cells, 11,057 flops, 12,984.7 um\ :sup:`2`
+   * - Scan swap
+     - +806.1 um\ :sup:`2`
+   * - Cells with the 20% allowance
+     - 16,549.0 um\ :sup:`2`
+   * - Taps
+     - 228.3 um\ :sup:`2`
+   * - Macros (six 16.72 x 42 um, four 8.36 x 42 um)
+     - 5,617.9 um\ :sup:`2`
+   * - Core at 54%
+     - 194.4 x 213.57 um
+   * - Outline
+     - 194.4 x 214.11 um
+
+The width follows from the macro band (193.76 um) with at least 0.3 um at
+each end, rounded up to the 5.4 um pitch of the M5 straps. Abutted lanes then
+continue each other's strap pattern, and the width is also a whole number of
+sites and M5 tracks. The height is rounded up to whole rows of 0.27 um. The
+core spans the full width, so that the rows of abutted lanes meet, and stops
+one row short of the north and south edges, so that the outer rails keep
+their vias inside the lane.
+
+The first plan of about 194 x 91 um assumed 26,000 cells and 3,900 um\ :sup:`2`
+of cells after repair. The current RTL synthesizes to four times as many
+cells, which makes the lane 2.4 times taller, and it is also far over the specification's cell limit of
+52,000 a lane.
+
+Macro band
+~~~~~~~~~~
+
+The ten macros stand in one band against the north edge, which is the
+lane's outer edge in both rows. Every fakeram signal pin is on the macro's
+west edge on M4, so the macros are paired: the west macro of a pair is
+flipped (``MY``) to face east, the east macro stays ``R0`` to face west, and
+the two share a pin channel of 12 um that opens south toward the logic.
+The pairs stand back to back, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Width
+   * - ``u_row_0_0``, ``u_row_1_0``
+     - 45.44 um
+   * - ``u_gamma_0``, ``u_gamma_1``
+     - 28.72 um
+   * - ``u_row_0_1``, ``u_row_1_1``
+     - 45.44 um
+   * - ``u_beta_0``, ``u_beta_1``
+     - 28.72 um
+   * - ``u_row_0_2``, ``u_row_1_2``
+     - 45.44 um
+
+Each pair holds the two ring halves of one field, or the two banks of gamma
+or beta, so that the macros that are read together sit in different
+channels. The flow finds each macro by its master and by the wrapper
+instance above it. Rows are removed under the macros and for 2 um around
+them. The 8 um of rows left in each pin channel keep their taps, so the read
+data registers and the hold buffers can sit next to the pins.
+
+Lane pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+     - Placement
+   * - ``cmd_in_0`` to ``cmd_in_3``, ``rsp_out_0`` to ``rsp_out_3``
+     - West
+     - M4, M6
+     - 668 pins spread over the logic band, 2 um above the south edge to
+       2 um below the macro halo
+   * - ``cmd_out_0`` to ``cmd_out_3``, ``rsp_in_0`` to ``rsp_in_3``
+     - East
+     - M4, M6
+     - At the height and on the layer of the west partner
+   * - ``clk``, ``scan_en``, ``test_mode``, ``lane_id``, ``scan_in``, ``scan_out``
+     - South
+     - M5
+     - At a share of the width: ``clk`` in the middle, chain 0 from the
+       west end to the middle, chain 1 from the middle to the east end
+
+The lane bus passes through every lane. ``cmd_in_k`` (k = 1 to 3) is
+registered once in a station and leaves as ``cmd_out_(k-1)``, and
+``rsp_in_k`` (k = 0 to 2) leaves as ``rsp_out_(k+1)``. Each channel's bit
+stands at the same height and on the same layer on both edges, so ``cmd_in_k``
+of lane P+1 meets ``cmd_out_k`` of lane P, and ``rsp_out_k`` of lane P+1 meets
+``rsp_in_k`` of lane P, pin on pin. The bits are ordered by bit and then by
+channel (bit 0 of channels 0 to 3, then bit 1, and so on), so that a station
+moves its bit by one slot only and its feedthrough runs nearly straight
+across the lane. Slots alternate between M4 and M6 tracks and keep 0.1 um
+clear of the M6 straps.
+
+The south row uses the same lane mirrored about the x axis, so its south
+pins face the channel too, and its lane bus abuts the same way.
+
+Top-level outline
+-----------------
+
+.. list-table:: Top-level outline at the current RTL
+   :header-rows: 1
+
+   * - Item
+     - Width
+     - Height
+   * - Top column
+     - 54.0 um
+     - full height
+   * - Lane rows
+     - 4 x 194.4 um
+     - 214.11 um each
+   * - Middle channel
+     - 777.6 um
+     - 8.1 um
+   * - East strip
+     - 5.4 um
+     - full height
+   * - Margin at the north and south edges
+     - full width
+     - 0.27 um each
+   * - Die
+     - 837.0 um
+     - 436.86 um
+
+The column and the strip are multiples of 10.8 um and 5.4 um, so that every
+lane sits on the sites, the M5 tracks and the M5 strap pitch of the top. The
+channel is 30 rows (8.1 um), under the limit of 10 um. As in the lane, the
+core stops one row short of the north and south edges, and the lanes stand
+inside the core against those margins, since the detailed placer's checks
+fail on a block that reaches below the core. The lanes are fixed
+instances. The top's rows cover the column, the channel and the strip only.
+
+The ports are on the west edge on M4 and M6, in three bands. The bits of
+stream elements 0 to 3 and 8 to 11 are in the north band, the bits of 4 to 7
+and 12 to 15 in the south band, and every other port (handshakes, ``_last``,
+token, AXI4-Lite, resets, ``axi_phase`` and the test pins) in a middle band of
+20% of the height. ``clk`` enters on M7 on the north edge over the east
+strip.
+
+Note that the mirrored south row puts the lanes' M4 and M6 pins off the
+top's track grid. The flow keeps the north row's offset as it falls.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Lane
+     - Top
+   * - M1, M2
+     - Rails, 0.018 um, on every row
+     - Rails in the column, channel and strip
+   * - M4
+     - Macro supply pins, reached from M5
+     - None
+   * - M5
+     - Straps 0.12 um, pitch 5.4 um
+     - As the lane, outside the lanes
+   * - M6
+     - Straps 0.288 um, pitch 5.4 um, the lane's supply pins
+     - As the lane, outside the lanes
+   * - M7
+     - None
+     - Straps 0.544 um, pitch 10.8 um, over the lanes' M6 pins
+   * - M8
+     - None
+     - Straps 1.6 um, pitch 21.6 um
+   * - M9
+     - None
+     - Straps 1.6 um, pitch 40 um, the top's supply pins
+
+The M6 to M7 vias are cut at a pitch of 0.078 um and the M8 to M9 vias at
+0.114 um, because the default arrays break the kit's cut spacing. Supply pins
+are kept on M6 in the lane and M9 at the top only.
+
+Port budgets
+------------
+
+Every lane port meets a register inside the lane with no logic at the edge,
+and the register on the other side (a neighbour lane's station or a top
+register) does the same. The path across the boundary is therefore split
+evenly: the outside takes half the period, and the lane's budget is 555 ps
+on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Ports
+     - Input and output delay
+     - Against
+   * - Lane, ``func``
+     - Every port but ``clk``
+     - 555 ps (min 0)
+     - ``clk``, 1,111 ps
+   * - Lane, ``shift``
+     - Every port but ``clk``
+     - 4,000 ps (min 0)
+     - ``clk``, 10 ns
+   * - Top, ``func``
+     - Streams, ``axi_phase``, ``rst_n``, test pins
+     - 445 ps (min 0)
+     - ``clk``, 1,111 ps
+   * - Top, ``func``
+     - AXI4-Lite, ``axi_aresetn``
+     - 1,220 ps (min 0)
+     - ``clk_axi``, 2,222 ps
+   * - Top, ``shift``
+     - Every port but ``clk``
+     - 4,000 ps (min 0)
+     - ``clk``, 10 ns
+
+Port delays count from the mean clock arrival at the registers. In both
+modes the setup uncertainty is 33 ps and the hold uncertainty 8 ps, and
+cells and nets are derated by 5% early and late. The drivers are
+``BUFx4_ASAP7_75t_L`` and the loads 10 fF. ``scan_en`` and ``test_mode`` are
+held by case analysis: both 0 in ``func`` and both 1 in ``shift``.
+
+The fakeram macros have a typical view only. Their delays are scaled by the
+kit cells' own ratio between corners, the median over the 10,291 delay
+arcs of the LVT libraries at the centre of their tables: 1.387 from typical to
+slow and 0.764 from typical to fast. With the 5% variation on top, the macros
+are derated by 1.46 late and 0.72 early in every corner. Figures that rest on
+these views are estimates.
+
+At the top, ``cmd_out_3`` of every lane that has a neighbour to the east is
+held at 0 by case analysis, since the lane ties that channel low and the
+station inputs that it feeds would otherwise have no launching clock.
+
+The reset pins are asynchronous. ``rst_n`` and ``axi_aresetn`` keep their port
+budgets, are bounded by one core and one AXI period, and have no hold check,
+since each passes a two-flop synchronizer in every domain that reads it.
+
+Scan
+----
+
+The flow swaps every flop for the kit's muxed scan flop after the
+floorplan and stitches the chains by place after global placement. The lane
+has two chains, split west and east at the median flop, and the top eight,
+split north to south. Each chain snakes through 10 um columns. ``SDFH`` has
+only an inverted output, so every link of a chain inverts. Top chain k runs
+through half of its share of the top's flops, then through both chains of
+``u_lane<k>``, then through the other half. Both scan ports of a chain thus
+meet top flops in the west column, and the long links to the lane are
+register to register. No chain may end on a reset synchronizer's first
+stage.
+
+Running the flow
+----------------
+
+Each stage reads the database of the one before and writes its own under
+``build/flow/<level>``, with a record of its inputs' content beside it. A
+stage runs again only when the content of one of its inputs has changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make lane-synth``
+     - ``1_synth.v``, from OpenROAD-flow-scripts at the slow corner
+   * - ``make lane-floorplan``
+     - ``2_floorplan.odb``: outline, macro band, rows, ties
+   * - ``make lane-pdn``
+     - ``3_pdn.odb``: power grid, then the pins clear of its straps
+   * - ``make lane-taps``
+     - ``4_taps.odb``
+   * - ``make lane-scan``
+     - ``5_scan.odb``: scan flops in place of the plain ones
+   * - ``make lane-global-place``
+     - ``6_global_place.odb``
+   * - ``make lane-stitch``
+     - ``7_stitch.odb``: the scan chains
+   * - ``make lane-place``
+     - ``8_place.odb``: port buffers, repair and legal placement
+   * - ``make lane-timing``
+     - ``reports/timing.func.txt`` and ``timing.shift.txt``
+   * - ``make lane-abstract``
+     - ``abstract/``: the lane's LEF and its slow and fast timing models
+   * - ``make lane-check``
+     - The floorplan and scan check on ``8_place.odb``
+
+The top has the same targets with ``top-`` in place of ``lane-``, and
+``make top-route`` adds a trial global route with the lanes as abstracts.
+The abstract is written from the placed lane, one corner a session. Its
+timing model leaves out the lane's clock insertion, because before the clock
+tree that is the delay of one unbuffered net to every register, and the top
+is timed with ideal clocks at this stage too. Top-level figures that rest on
+the abstract are estimates.
+``make ci-lane`` runs the lane through placement and the check. A stage
+fails on a constraint that matches nothing, a port or endpoint without a
+constraint, or an open supply net. You can set ``NUM_CORES`` (6 by default);
+results repeat only at a fixed count.

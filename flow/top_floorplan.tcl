@@ -1,0 +1,57 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the netlist with the lane abstract
+read_libraries
+read_physical
+read_verilog $build/1_synth.v
+link_design lnu
+read_constraints func
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { return [expr {$value / double($::dbu)}] }
+
+# Size the die from the lane outline
+set lane [[ord::get_db] findMaster $lane_master]
+set lane_width [microns [$lane getWidth]]
+set lane_height [microns [$lane getHeight]]
+set width [expr {$column_width + [llength $north_row] * $lane_width + $east_strip}]
+set height [expr {2 * $lane_height + $channel_height + 2 * $core_margin}]
+puts [format "lane %.3f x %.3f um, die %.3f x %.3f um" $lane_width $lane_height $width $height]
+
+set core_top [expr {$height - $core_margin}]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $core_margin $width $core_top" -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the lanes: the north row upright at the north edge of the core,
+# the south row mirrored about the x axis at its south edge, each row
+# abutted west to east. The core keeps one row clear of the die edges for the outer rails'
+# vias, and the lanes stay inside it, since the detailed placer's checks
+# fail on a block that reaches below the core.
+foreach row [list $north_row $south_row] \
+        y [list [expr {$core_margin + $lane_height + $channel_height}] $core_margin] \
+        orientation $row_orientations {
+  set x $column_width
+  foreach name $row {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $lane_master} {
+      error "no lane instance $name"
+    }
+    place_inst -name $name -location "$x $y" -orientation $orientation -status FIRM
+    set box [$inst getBBox]
+    puts [format "lane %s %s at (%.3f, %.3f) to (%.3f, %.3f)" $name [$inst getOrient] \
+      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    set x [expr {$x + $lane_width}]
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Give each constant load its own tie cell, such as the far lanes' east inputs
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+save_database
