@@ -58,7 +58,8 @@
   "model": "model/lnu_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "lnu_lane"
   ],
   "platform": "asap7",
   "lineage": {
