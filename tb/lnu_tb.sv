@@ -491,6 +491,12 @@ module lnu_tb;
   logic [1:0] snap_rresp = '0;
   logic snap_phase = 1'b0;
 
+  // Output beats offered at the last sample, for the hold check
+  logic [1:0] offered = '0;
+  logic [1:0] offered_last = '0;
+  logic [255:0] offered_data [2];
+  int reset_seen = -1000;
+
   function automatic void engine_step();
 
     // Take the transfers of the edge just passed
@@ -558,6 +564,19 @@ module lnu_tb;
       error("AXI control output unknown");
     if (check_axi && (snap_bvalid === 1'b1 && $isunknown(snap_bresp) || snap_rvalid === 1'b1 && $isunknown(snap_rresp)))
       error("AXI response code unknown");
+
+    // An offered beat holds until it is taken, except across a core reset
+    if (rst_n !== 1'b1)
+      reset_seen = cycle;
+    for (int sink = 0; sink < 2; sink++) begin
+      if (check_streams && cycle - reset_seen > GRACE_CYCLES && offered[sink]
+          && (snap_out_valid[sink] !== 1'b1 || snap_out_data[sink] !== offered_data[sink]
+              || snap_out_last[sink] !== offered_last[sink]))
+        error($sformatf("%s beat changed or withdrawn before it was taken", sink_name(sink)));
+      offered[sink] = snap_out_valid[sink] === 1'b1 && !out_ready[sink];
+      offered_data[sink] = snap_out_data[sink];
+      offered_last[sink] = snap_out_last[sink];
+    end
 
     // Quiet ports during a reset
     if (reset_quiet && (snap_in_ready !== 3'b000 || snap_out_valid !== 2'b00))

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 period=1.111
 # Every run unless some are named
 runs=("$@")

@@ -38,6 +38,7 @@ class Run:
         self.gamma = [None] * lnu_model.MAX_WIDTH
         self.beta = [None] * lnu_model.MAX_WIDTH
         self.rows = []
+        self.results = []
         self.beats = {stream: [] for stream in STREAMS}
         self.next_flags = 0
 
@@ -70,6 +71,10 @@ class Run:
             return [value] * width
         if profile == "wide":
             return [self.wide() for _ in range(width)]
+        if profile == "balanced":
+            # Every accumulator sees one value, so the statistics come out exact
+            value = fp.bf16_from_float(mean)
+            return [value if element // 8 % 2 == 0 else value ^ 0x8000 for element in range(width)]
         if profile == "huge":
             deviation *= 1e25
         if profile == "bimodal":
@@ -86,10 +91,11 @@ class Run:
 
     # Rows
 
-    def param(self):
+    def param(self, gamma=None, beta=None):
         width = self.config["width"]
-        gamma = [self.bf16(1.0, 0.25) for _ in range(width)]
-        beta = [self.bf16(0.0, 0.5) for _ in range(width)]
+        if gamma is None:
+            gamma = [self.bf16(1.0, 0.25) for _ in range(width)]
+            beta = [self.bf16(0.0, 0.5) for _ in range(width)]
         self.gamma[:width] = gamma
         self.beta[:width] = beta
         values = gamma + beta
@@ -114,6 +120,7 @@ class Run:
             inputs = {"act": x, "res": r}
             self.apply(inputs, patch)
             result = lnu_model.forward_row(config, token, x, r, gamma, self.beta[:width])
+            self.results.append(result)
         else:
             dy = self.values(width, profile, act_offset, 0.5)
             gr = self.values(width, profile, 0.0, 0.25)
@@ -123,6 +130,7 @@ class Run:
             inputs = {"act": dy, "res": gr, "sum": h}
             self.apply(inputs, patch)
             result = lnu_model.backward_row(config, token, dy, gr, h, gamma)
+            self.results.append(result)
 
         record = self.record(kind=0, token=token, fault_beat=fault_beat, fault_streams=fault_streams)
         for stream, values in inputs.items():
@@ -284,6 +292,9 @@ def widths(run):
     run.data(patch={"res": {13: 0x7F81}})
     run.data("huge")
 
+    # Exact BF16 ties at norm_out, special epsilons, overflows and the rate extremes
+    special_values(run)
+
 
 def backpressure(run):
     run.set(mode=FORWARD, width=8192, rate=20000, seed=0x00000000FFFFFFFF, step=3)
@@ -402,6 +413,89 @@ def sustained_512(run):
     run.set(width=512)
     for _ in range(12):
         run.data()
+
+
+def tie_parameters(run):
+    """Gamma and beta that put y of a balanced row of 1.0 exactly halfway between two BF16 values."""
+    width = run.config["width"]
+    x = run.values(width, "balanced", 0.0)
+    r = run.values(width, "balanced", 1.0)
+    ones = [fp.bf16_from_float(1.0)] * width
+    stats = lnu_model.forward_row(dict(run.config), 0, x, r, ones, [0] * width)
+    gamma = []
+    beta = []
+    for element in range(width):
+        xhat = fp.to_float(fp.fmul(fp.fsub(stats["h"][element], stats["mean"]), stats["rstd"]))
+
+        # Signed zeros on both operands of the last add
+        if element % 16 == 5:
+            gamma.append(run.random.choice((0x0000, 0x8000)))
+            beta.append(run.random.choice((0x0000, 0x8000)))
+            continue
+
+        # An odd number of half steps of beta, of either sign
+        exponent = run.random.randint(-4, 4)
+        value = run.random.choice((-1, 1)) * (1 + run.random.getrandbits(7) / 128) * 2.0 ** exponent
+        offset = run.random.choice((-1, 1)) * run.random.choice((1, 3, 5)) * 2.0 ** (exponent - 8)
+        beta.append(fp.bf16_from_float(value))
+        gamma.append(fp.bf16_from_float(offset / xhat))
+    return gamma, beta
+
+
+def count_ties(values):
+    """Count FP32 results exactly halfway between BF16 values, with an even and with an odd lower neighbour."""
+    ties = [0, 0]
+    for value in values:
+        if value & 0xFFFF == 0x8000 and (value >> 23) & 0xFF != 0xFF:
+            ties[value >> 16 & 1] += 1
+    return ties
+
+
+def special_values(run):
+    run.set(mode=FORWARD, width=256, rate=0, seed=0x0F1E2D3C4B5A6978, step=77, epsilon=0x40400000)
+
+    # Ties at norm_out: a balanced row of 1.0 has mean 0 and, with epsilon 3, rstd 0.5
+    gamma, beta = tie_parameters(run)
+    run.param(gamma, beta)
+    run.data("balanced", offset=1.0)
+    for lane in range(lnu_model.LANES):
+        even, odd = count_ties(run.results[-1]["y"][lane::lnu_model.LANES])
+        if even < 4 or odd < 4:
+            raise SystemExit("%s: lane %d of the tie row holds %d even and %d odd ties" % (run.name, lane, even, odd))
+    run.data("ties")
+
+    # Radicands of zero, below zero, infinite and NaN
+    for epsilon in (0x00000000, 0xC47A0000, 0x7F800000, 0x7FA00000):
+        run.set(epsilon=epsilon)
+        if epsilon == 0:
+            run.data("balanced", offset=0.0)
+        else:
+            run.data()
+    run.set(epsilon=EPSILON)
+
+    # NaN and infinities in the activation, all kept; a sum that rounds to an infinite BF16
+    run.data(patch={"act": {3: 0x7FC0}})
+    run.data(patch={"act": {11: 0xFF80, 12: 0x7F80}})
+    run.data(patch={"act": {19: 0x7F80}})
+    run.data(patch={"act": {7: 0x7F7F, 40: 0xFF7F}, "res": {7: 0x7B00, 40: 0xFB00}})
+
+    # Rates at both ends
+    run.set(rate=65535)
+    run.data("wide")
+    run.set(rate=1)
+    run.data("special")
+
+    # Backward: NaN and infinity in h, infinity times a zero gamma, zero variance
+    run.set(mode=BACKWARD, rate=0)
+    run.data(patch={"sum": {5: 0x7FC0}})
+    run.data(patch={"sum": {21: 0xFF80}})
+    run.data(patch={"act": {5: 0x7F80}})
+    run.set(epsilon=0)
+    run.data("balanced", act_offset=1.0)
+
+    # Residual gradients that overflow once scaled by 2
+    run.set(rate=32768, epsilon=EPSILON)
+    run.data(patch={"res": {element: (0x7F00, 0xFF00, 0x7F7F, 0xFF7F)[element % 4] for element in range(0, 256, 9)}})
 
 
 RUNS = [forward, backward, widths, backpressure, narrow_after_wide, core_reset, axi_reset, registers, replay,
