@@ -1,0 +1,54 @@
+Top placement and the abutment trial
+====================================
+
+The top was synthesized with the lanes as black boxes and placed with the
+lanes as abstracts written from the placed lane (``make top-place``), then
+routed globally with the lanes in place (``make top-route``), on the RTL of
+commit ``1f850b1``. The die is 837.0 x 436.9 um: a 50 um top column at the
+west end, two rows of four abutted lanes, an 8 um middle channel and an east
+strip.
+
+Abutment. The trial route counts, for every net between two lanes, whether
+the two pins touch at the shared edge:
+
+::
+
+   lane to lane nets: 4016
+   pins touching at the joint: 4008
+   nets with routing guides: 8
+
+The eight nets that need wiring are the scan links from a lane's first chain
+to its second (``u_laneN/scan_out[0]`` to ``u_laneN/scan_in[1]``), which the
+top stitches on purpose. Every lane-bus net connects pin to pin, so the pin
+plan stands.
+
+Timing and congestion. The worst path at placement was inside the row
+statistics unit, from an adder's output back through its operand select:
+
+::
+
+   wns max -190.7
+   tns max -10003.3
+   Startpoint: u_row_stats/u_mean_add/sum[23]$_DFFE_PP_
+   Endpoint: u_row_stats/u_mean_add/far_y_q[4]$_DFFE_PP_
+
+The sequenced units now register every operand ahead of the unit (commit
+``8bdf3b5``), which raised the unit's synthesized slack from -174 to +12 ps;
+the top has not been placed again since. Global routing of the top left a
+total overflow of 4,534 (horizontal, in the top column around
+``u_row_stats``), which a wider top column or a lower placement density must
+remove before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Top cells (lanes as black boxes)
+     - 49,646
+   * - WNS, TNS at detailed placement
+     - -190.7 ps, -10,003 ps
+   * - Global-route overflow
+     - 4,534
+   * - Lane-bus nets pin to pin
+     - 4,008 of 4,008

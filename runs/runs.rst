@@ -1,0 +1,80 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is setup at
+the slow corner with ideal clocks and placement parasitics; hold is the
+worst hold slack before any clock tree or hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`001_first_synthesis`
+     - ``cd42819``, ``aaa1ab2``
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,093 lane, 7,115 top
+   * - :doc:`002_lane_area`
+     - ``1f850b1``
+     - lane
+     - synthesis
+     - +156 (no wires)
+     - 
+     - 
+     - 
+     - 
+     - 104,159 cells
+   * - :doc:`003_lane_placement`
+     - ``9b1d456``
+     - lane
+     - detailed placement
+     - -131.8
+     - -20,887
+     - 
+     - 
+     - 
+     - 17,487
+   * - :doc:`003_lane_placement`
+     - ``8bdf3b5``
+     - lane
+     - detailed placement
+     - -40.5
+     - -222
+     - -13.9
+     - 8.7 (GPL estimate)
+     - not run
+     - 15,370
+   * - :doc:`004_top_placement`
+     - ``1f850b1``
+     - top
+     - global route (trial)
+     - -190.7
+     - -10,003
+     - -0.6
+     - 4,534
+     - not run
+     - 7,115 (lanes as macros)
+   * - :doc:`005_function_signoff`
+     - ``9b1d456``, ``45190d8``
+     - top
+     - RTL function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
