@@ -164,8 +164,9 @@ Second review
 Changes after the reviews
 -------------------------
 
-The specification departs from the plan where the design needed it. Each
-change was checked against the same kind of cases.
+The specification departs from the plan where the design needed it. These
+changes have not had a review of their own yet; each has the test that covers
+it.
 
 .. list-table::
    :header-rows: 1
