@@ -33,19 +33,19 @@ swap and an allowance for what the flow adds later.
    * - Item
      - Value
    * - Synthesized cells
-     - 104,149 cells, 11,057 flops, 12,984.7 um\ :sup:`2`
+     - 105,686 cells, 11,116 flops, 13,160.0 um\ :sup:`2`
    * - Scan swap
-     - +806.1 um\ :sup:`2`
+     - +810.4 um\ :sup:`2`
    * - Cells with the 20% allowance
-     - 16,549.0 um\ :sup:`2`
+     - 16,764.4 um\ :sup:`2`
    * - Taps
-     - 228.3 um\ :sup:`2`
+     - 230.4 um\ :sup:`2`
    * - Macros (six 16.72 x 42 um, four 8.36 x 42 um)
      - 5,617.9 um\ :sup:`2`
    * - Core at 54%
-     - 194.4 x 213.57 um
+     - 194.4 x 215.46 um
    * - Outline
-     - 194.4 x 214.11 um
+     - 194.4 x 216.00 um
 
 The width follows from the macro band (193.76 um) with at least 0.3 um at
 each end, rounded up to the 5.4 um pitch of the M5 straps. Abutted lanes then
@@ -146,7 +146,7 @@ Top-level outline
      - full height
    * - Lane rows
      - 4 x 194.4 um
-     - 214.11 um each
+     - 216.00 um each
    * - Middle channel
      - 777.6 um
      - 8.1 um
@@ -158,7 +158,7 @@ Top-level outline
      - 0.27 um each
    * - Die
      - 837.0 um
-     - 436.86 um
+     - 440.64 um
 
 The column and the strip are multiples of 10.8 um and 5.4 um, so that every
 lane sits on the sites, the M5 tracks and the M5 strap pitch of the top. The

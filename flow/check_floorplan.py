@@ -46,15 +46,6 @@ class Settings:
         items = self.items(name)
         return list(zip(items[0::2], items[1::2]))
 
-    def dict_of(self, name, key):
-        return dict(self.pairs_of_text(self.design.evalTclString(
-            f"join [dict get [set ::settings::{name}] {key}] \\x1f")))
-
-    @staticmethod
-    def pairs_of_text(text):
-        items = [item for item in text.split(UNIT) if item != ""]
-        return list(zip(items[0::2], [float(item) for item in items[1::2]]))
-
 
 class Report:
     def __init__(self):

@@ -30,10 +30,11 @@ that made it.
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | run 005, `45190d8` |
 | Control outputs known after reset | every case | 3 of 3 | run 005, `7af34ac` |
 | Lane size | 78,000 logic cells (1.5 x 52,000) | 97,470 | run 003, `8bdf3b5` |
-| Top size | 48,000 logic cells (1.5 x 32,000) | 45,532 | run 001, `aaa1ab2` |
-| Placed setup slack at SS, lane | no worse than -55 ps | -40.5 ps | run 003, `8bdf3b5` |
+| Top size | 48,000 logic cells (1.5 x 32,000) | 48,151 (52,865 cells) | CI synthesis of `45190d8` |
+| Placed setup slack at SS, lane | no worse than -55 ps | -40.5 ps (repeated exactly by CI on `45190d8`) | run 003, `8bdf3b5` |
+| Lane floorplan and scan check | every item | 41 of 41 | `flow/check_floorplan.py`, CI on `45190d8` |
 | Placed setup slack at SS, top | no worse than -55 ps | -190.7 ps | run 004, `1f850b1` |
-| Lane utilization | 54% | 54.0% (194.4 x 216.0 um) | run 003, `8bdf3b5` |
+| Lane utilization | 54% | 54.0% at the floorplan, 48.6% placed before repair (194.4 x 216.0 um) | run 003, `8bdf3b5` |
 | SLVT share, lane | at most 28% of cells | 27.0% at placement | run 003, `8bdf3b5` |
 | Abutted lane-bus nets | pin to pin | 4,008 of 4,008 | run 004, `1f850b1` |
 | Clock insertion and skew, hold, IR drop, DRC, LVS, flat timing | specification | not yet run | |
@@ -56,7 +57,8 @@ Closed:
 
 Open:
 - The lane is 97,470 logic cells against the size bar of 78,000 (runs 001 to
-  003).
+  003), and the top 48,151 against 48,000 since its shared units register
+  their operands.
 - The top's placed setup slack is -190.7 ps and its trial global route
   overflows (run 004). The operand registers that address the worst path are
   in the RTL but not yet placed.
