@@ -52,3 +52,9 @@ remove before detailed routing.
      - 4,534
    * - Lane-bus nets pin to pin
      - 4,008 of 4,008
+
+The picture shows the top's cells filling the 50 um column and spilling into
+the west part of the middle channel, where the overflow lies; the lanes are
+drawn as frames (``flow/layout_boxes.tcl`` and ``flow/boxes_picture.py``).
+
+.. image:: pictures/top_place.png
