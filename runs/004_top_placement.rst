@@ -58,3 +58,38 @@ the west part of the middle channel, where the overflow lies; the lanes are
 drawn as frames (``flow/layout_boxes.tcl`` and ``flow/boxes_picture.py``).
 
 .. image:: pictures/top_place.png
+
+Placement again on commit ``a8f2323``
+-------------------------------------
+
+With the operand registers in the sequenced units, the row statistics path
+is gone. The worst path is now the asynchronous AXI reset pin into its first
+synchronizer stage:
+
+::
+
+   wns max -186.7
+   tns max -374.0
+   -186.7 axi_aresetn -> u_clocking/u_axi_reset_sync/stage_1
+     1220.0 input external delay
+     1111.0 max_delay
+   -1.5   u_lane7 -> u_outport/g_slot[12].res_half[106]
+
+The pin's name matches the AXI port budget's pattern ``axi_ar*``, which gives it
+1.22 ns of input delay, while the specification's longest maximum delay on an
+asynchronous input is 1.111 ns. Both are locked limits, so the pin cannot meet
+both; the item stays open until the limits are corrected. The trial route was
+not repeated on this placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``1f850b1``
+     - ``a8f2323``
+   * - WNS at detailed placement
+     - -190.7 ps
+     - -186.7 ps (axi_aresetn), -1.5 ps otherwise
+   * - TNS
+     - -10,003 ps
+     - -374 ps

@@ -78,3 +78,13 @@ worst hold slack before any clock tree or hold repair.
      - 
      - 
      - 
+   * - :doc:`004_top_placement`
+     - ``a8f2323``
+     - top
+     - detailed placement
+     - -186.7 (-1.5 without axi_aresetn)
+     - -374
+     - -0.7
+     - not run
+     - not run
+     - 7,477 (lanes as macros)
