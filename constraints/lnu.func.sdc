@@ -38,17 +38,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival clk_axi]
 
-# AXI4-Lite slave from the tile fabric, on clk_axi. Its reset pin
-# axi_aresetn has the same budget.
-set axi_inputs [get_ports -filter "direction == input" {axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
+# AXI4-Lite slave from the tile fabric, on clk_axi
+set axi_inputs [get_ports -filter "direction == input" {axi_aw* axi_w* axi_b* axi_arvalid axi_araddr* axi_r*}]
 set axi_outputs [get_ports -filter "direction == output" {axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
 set_input_delay {*}$axi -max 1220 $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 1220 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
-# Streams, core reset, test pins and the AXI phase, from the near neighbour
-set core_inputs [get_ports -filter "direction == input" {act_in_* res_in_* sum_in_* norm_out_* res_out_* scan_* test_mode rst_n}]
+# Streams, test pins and the AXI phase, from the near neighbour
+set core_inputs [get_ports -filter "direction == input" {act_in_* res_in_* sum_in_* norm_out_* res_out_* scan_* test_mode}]
 set core_outputs [get_ports -filter "direction == output" {act_in_* res_in_* sum_in_* norm_out_* res_out_* scan_* axi_phase}]
 set_input_delay {*}$core -max 445 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -59,6 +58,10 @@ set_output_delay {*}$core -min 0 $core_outputs
 # Both pins are asynchronous and pass a two-flop synchronizer in each domain
 # that reads them, so their paths keep an upper bound and no hold check.
 # The bound is one core period, the longest that the specification allows
-# on an asynchronous input.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
-set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
+# on an asynchronous input. It covers every path from the pins and counts
+# from the pin itself, so their outside delay is 0: the AXI budget of
+# 1,220 ps alone would exceed the bound.
+set resets [get_ports {rst_n axi_aresetn}]
+set_input_delay {*}$core 0 $resets
+set_max_delay 1111 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -75,11 +75,13 @@ synchronizer stage:
      1111.0 max_delay
    -1.5   u_lane7 -> u_outport/g_slot[12].res_half[106]
 
-The pin's name matches the AXI port budget's pattern ``axi_ar*``, which gives it
-1.22 ns of input delay, while the specification's longest maximum delay on an
-asynchronous input is 1.111 ns. Both are locked limits, so the pin cannot meet
-both; the item stays open until the limits are corrected. The trial route was
-not repeated on this placement.
+The SDC gave the reset pin the AXI port's 1.22 ns outside delay, because its
+name matches the pattern ``axi_ar*``, and also bounded it by the 1.111 ns
+maximum delay of an asynchronous input, which no path can meet. The SDC now
+counts both reset pins from the pin (outside delay 0) under that bound, as
+the asynchronous pins they are; the early sign-off of the top accepts it
+(``sdc`` 22 of 22). The top has not been placed again with it, and the trial
+route was not repeated on this placement.
 
 .. list-table::
    :header-rows: 1
