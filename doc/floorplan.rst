@@ -238,13 +238,17 @@ on each side.
      - 4,000 ps (min 0)
      - ``clk``, 10 ns
    * - Top, ``func``
-     - Streams, ``axi_phase``, ``rst_n``, test pins
+     - Streams, ``axi_phase``, test pins
      - 445 ps (min 0)
      - ``clk``, 1,111 ps
    * - Top, ``func``
-     - AXI4-Lite, ``axi_aresetn``
+     - AXI4-Lite
      - 1,220 ps (min 0)
      - ``clk_axi``, 2,222 ps
+   * - Top, ``func``
+     - ``rst_n``, ``axi_aresetn``
+     - 0, with a bound of 1,111 ps from the pin
+     - ``clk``
    * - Top, ``shift``
      - Every port but ``clk``
      - 4,000 ps (min 0)
@@ -267,9 +271,11 @@ At the top, ``cmd_out_3`` of every lane that has a neighbour to the east is
 held at 0 by case analysis, since the lane ties that channel low and the
 station inputs that it feeds would otherwise have no launching clock.
 
-The reset pins are asynchronous. ``rst_n`` and ``axi_aresetn`` keep their port
-budgets, are bounded by one core and one AXI period, and have no hold check,
-since each passes a two-flop synchronizer in every domain that reads it.
+The reset pins are asynchronous, and each passes a two-flop synchronizer in
+every domain that reads it. Their paths have no hold check and a bound of one
+core period from the pin, the longest bound that the specification allows.
+The bound covers every path from the pins, so their outside delay is 0: the
+AXI budget of 1,220 ps would by itself exceed it.
 
 Scan
 ----

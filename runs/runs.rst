@@ -88,3 +88,13 @@ worst hold slack before any clock tree or hold repair.
      - not run
      - not run
      - 7,477 (lanes as macros)
+   * - :doc:`004_top_placement`
+     - ``693e803``
+     - top
+     - detailed placement
+     - -1.5
+     - -1.5
+     - -0.7
+     - not run
+     - not run
+     - 7,477 (lanes as macros)

@@ -33,7 +33,7 @@ that made it.
 | Top size | 48,000 logic cells (1.5 x 32,000) | 48,151 (52,865 cells) | CI synthesis of `45190d8` |
 | Placed setup slack at SS, lane | no worse than -55 ps | -40.5 ps (repeated exactly by CI on `45190d8`) | run 003, `8bdf3b5` |
 | Lane floorplan and scan check | every item | 41 of 41 | `flow/check_floorplan.py`, CI on `45190d8` |
-| Placed setup slack at SS, top | no worse than -55 ps | -186.7 ps on `axi_aresetn` only (an SDC fault, since fixed but not placed again), -1.5 ps elsewhere | run 004, `a8f2323` |
+| Placed setup slack at SS, top | no worse than -55 ps | -1.5 ps | run 004, `693e803` |
 | Lane utilization | 54% | 54.0% at the floorplan, 48.6% placed before repair (194.4 x 216.0 um) | run 003, `8bdf3b5` |
 | SLVT share, lane | at most 28% of cells | 27.0% at placement | run 003, `8bdf3b5` |
 | Abutted lane-bus nets | pin to pin | 4,008 of 4,008 | run 004, `1f850b1` |
@@ -59,12 +59,8 @@ Open:
 - The lane is 97,470 logic cells against the size bar of 78,000 (runs 001 to
   003), and the top 48,151 against 48,000 since its shared units register
   their operands.
-- The top's placed setup slack is -186.7 ps, only on the asynchronous
-  `axi_aresetn`, which the SDC had given the AXI port's outside delay under a
-  1.111 ns bound (run 004). The SDC now counts the reset pins from the pin;
-  the top has not been placed again since. Every other top path is within
-  -1.5 ps. The top's trial global route (on the earlier placement) overflowed
-  by 4,534.
+- The top's trial global route overflows by 5,423 in the top column (run 004);
+  it was not repeated on the latest placement.
 - Clock trees, routing, GDS, the hand-off views, flat timing, coverage, gate
   simulation, scan shift simulation and the full sign-off run.
 - RTL freeze is not declared, so the lane outline still follows each
