@@ -82,7 +82,6 @@ lane-abstract: lane-place
 	$(call stage,abstract-slow,$(LANE_ENV) CORNER=slow,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_slow.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
 	$(call stage,abstract-typical,$(LANE_ENV) CORNER=typical,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_typical.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
 	$(call stage,abstract-fast,$(LANE_ENV) CORNER=fast,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_fast.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
-	$(call stage,abstract-typical,$(LANE_ENV) CORNER=typical,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_typical.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
 
 lane-check: lane-place
 	$(CHECK) --level lnu_lane --database $(LANE)/8_place.odb
