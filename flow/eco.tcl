@@ -201,8 +201,12 @@ proc eco_finish {} {
 
     # Route in a session of its own from the saved database, since a failed
     # detailed_route leaves the router's copy of the design behind. Where the
-    # router still names a pin without access point, the wires of every net on
-    # that cell and its neighbours are dropped as well, and the route repeated.
+    # router names a pin without access point (DRT-1231), or a net whose wire
+    # it left in pieces (DRT-0206, seen on a port net whose new hold buffer
+    # stands at the die's edge), the wires of every net on the cells of that
+    # pin or net and on their neighbours are dropped as well, and the route
+    # repeated. The session's whole output goes to a log of its own, since the
+    # router writes the broken net's name outside its logger.
     proc route_saved {attempt nets} {
       global eco_stem reports
       set log $reports/eco_route_$attempt.log
@@ -216,7 +220,7 @@ proc eco_finish {} {
       puts $out "  set net \[\$block findNet \$name\]"
       puts $out "  if {\[\$net getWire\] ne \"NULL\"} { odb::dbWire_destroy \[\$net getWire\] }"
       puts $out "}"
-      puts $out "tee -file $log {detailed_route -no_pin_access -output_drc $reports/eco_route_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1}"
+      puts $out "detailed_route -no_pin_access -output_drc $reports/eco_route_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1"
       puts $out "set violations \[drt::detailed_route_num_drvs\]"
       puts $out "puts \"routing violations: \$violations\""
       puts $out "if {\$violations != 0} { error \"\$violations routing violations remain\" }"
@@ -227,28 +231,57 @@ proc eco_finish {} {
       close $out
       file delete $log
       puts "detailed route, attempt $attempt, [llength $nets] more wires dropped"
-      set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr}]
-      if {!$failed} { return {} }
+      set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >& $log}]
       if {![file exists $log]} { error "detailed route, attempt $attempt, wrote no $log" }
       set in [open $log]
-      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $in]]
+      set text [read $in]
       close $in
-      if {[llength $pins] == 0} { error "detailed route, attempt $attempt, failed" }
-      return [lmap {line pin} $pins { set pin }]
+      puts -nonewline $text
+      if {!$failed} { return {} }
+      set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]
+      set broken [lmap {line net} [regexp -all -inline -line {checkConnectivity break, net (\S+)} $text] { set net }]
+      if {[llength $pins] == 0 && [llength $broken] == 0} { error "detailed route, attempt $attempt, failed" }
+      return [list $pins $broken]
+    }
+
+    # The cells of a pin's path or on a net, with their neighbours
+    proc pin_cells {pin} {
+      set inst [$::block findInst [string range $pin 0 [string last / $pin]-1]]
+      if {$inst eq "NULL"} { error "the router names $pin, whose cell is not in the block" }
+      return [concat $inst [neighbours $inst]]
+    }
+    proc net_cells {name} {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { error "the router names net $name, which is not in the block" }
+      set cells {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        lappend cells $inst {*}[neighbours $inst]
+      }
+      return $cells
     }
 
     set extra {}
-    set attempts 4
+    set attempts 6
     for {set attempt 1} {1} {incr attempt} {
-      set pins [route_saved $attempt $extra]
-      if {[llength $pins] == 0} break
-      if {$attempt == $attempts} { error "pins without access point after $attempts attempts: $pins" }
-      foreach pin $pins {
-        set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-        if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose cell is not in the block" }
-        puts "no access point at $pin"
-        foreach cell [concat $inst [neighbours $inst]] { lappend extra {*}[cell_nets $cell] }
+      set named [route_saved $attempt $extra]
+      if {[llength $named] == 0} break
+      lassign $named pins broken
+      if {$attempt == $attempts} {
+        error "after $attempts attempts, pins without access point: $pins; broken nets: $broken"
       }
+      set cells {}
+      foreach pin $pins {
+        puts "no access point at $pin"
+        lappend cells {*}[pin_cells $pin]
+      }
+      foreach name $broken {
+        puts "net left in pieces: $name"
+        lappend extra $name
+        lappend cells {*}[net_cells $name]
+      }
+      foreach cell $cells { lappend extra {*}[cell_nets $cell] }
       set extra [lsort -unique $extra]
     }
   }
