@@ -223,10 +223,10 @@ Power grid
      - Straps 0.544 um, pitch 10.8 um, over the lanes' M6 pins
    * - M8
      - None
-     - Straps 1.6 um, pitch 21.6 um
+     - Straps 1.8 um, pitch 8.1 um
    * - M9
      - None
-     - Straps 1.6 um, pitch 40 um, the top's supply pins
+     - Straps 1.8 um, pitch 8.0 um, the top's supply pins
 
 The M6 to M7 vias are cut at a pitch of 0.078 um and the M8 to M9 vias at
 0.114 um, because the default arrays break the kit's cut spacing. Supply pins
@@ -235,6 +235,14 @@ serve the rows at the north edge and in the SRAM pin channels, which hold
 the SRAM clock buffers: with the regular pitch alone, the last M6 pair lay
 about 4 um below the north edge and four of the five channels had a single
 M5 pair, and those buffers saw 0.60% of static drop (run 011).
+
+The tile feeds only every fifth M9 strap of each net, at 40 um intervals
+along it, so the top's M8 and M9 form a dense mesh that spreads the current
+from those points. With straps of 1.6 um at 40 um (M9) and 21.6 um (M8), the
+drop between the feed points alone reached 1.9% in the column and 2.9% at
+the lanes' supply terminals (run 012), because M9 has a high sheet
+resistance. The straps stay under 1.805 um, the width above which the
+technology LEF requires two cuts on every via to them.
 
 Port budgets
 ------------

@@ -157,18 +157,19 @@ M9 only.
    * - M7
      - Straps 0.544 um at a pitch of 10.8 um, over the lanes' M6 supply pins
    * - M8
-     - Straps 1.6 um at a pitch of 21.6 um
+     - Straps 1.8 um at a pitch of 8.1 um
    * - M9
-     - Straps 1.6 um at a pitch of 40 um, from 10 um, which are the block's
-       supply pins
+     - Straps 1.8 um at a pitch of 8.0 um, the first centred at x = 10 um,
+       which are the block's supply pins
 
 The lanes' own grid ends at M6, and the rest of the grid is in
 :doc:`floorplan`. Power enters at the tile grid's connection points on M9. They
-are taken as every 40 um in both directions, which is an assumption that the
+are taken as every 40 um in both directions, on every fifth M9 strap of each
+net (VSS from x = 10.0 um, VDD from 14.0 um), which is an assumption that the
 tile must confirm, together with the offset of its grid. The supply drop is
-budgeted at 1.5% at the top and 0.5% in a lane. The sign-off tool feeds each
-net along the whole length of its M9 pins, so its figure does not show the
-drop between discrete connection points.
+budgeted at 1.5% at the top and 0.5% in a lane. The sign-off configuration
+feeds each net at those points alone (``signoff/lnu.power.toml``, written by
+``make top-power-sources``).
 
 Hand-off views
 --------------

@@ -16,4 +16,13 @@ proc repair_timing {args} {
   stock_repair_timing {*}$args
 }
 
+# Repair slew and capacitance with a margin, since the extracted wires of
+# run 013's routed top gave slews up to 27% above the global route's
+# estimate (408 ps at output1873/A against the kit's 320 ps at SS), more than
+# the ECO's repair could mend
+rename repair_design stock_repair_design
+proc repair_design {args} {
+  stock_repair_design -slew_margin 20 -cap_margin 20 {*}$args
+}
+
 source [file join [file dirname [info script]] global_route.tcl]

@@ -41,16 +41,20 @@ set pin_at {
 }
 
 # Power grid: the lanes' M1, M2, M5 and M6 pattern in the column, the
-# channel and the strip, M7 straps over everything, M8 and M9 on top with
-# the supply pins on M9 every 40 um
+# channel and the strip, M7 straps over everything, and a dense M8 and M9
+# mesh on top with the supply pins on M9. The tile feeds every fifth M9
+# strap of each net (40 um), so the mesh spreads the current from those
+# points. Straps stay under 1.805 um, above which the kit's LEF asks for two
+# cuts on every via to them.
 set rail_width 0.018
 set straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
   M7 {width 0.544 spacing 0.1 pitch 10.8 offset 2.7}
-  M8 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
-  M9 {width 1.6 spacing 1.0 pitch 40.0 offset 10.0}
+  M8 {width 1.8 spacing 2.25 pitch 8.1 offset 5.4}
+  M9 {width 1.8 spacing 2.2 pitch 8.0 offset 10.0}
 }
+set feed_pitch 40.0
 set supply_pin_layer M9
 set supply_top_layer M9
 
