@@ -287,12 +287,17 @@ own-checks:
 # loses its final database, GDS and sign-off reports, so that the own
 # checks and the verdict fail on it instead of reading an older run's. Each
 # runs in a make of its own without parallel jobs, since the synthesis
-# script's own make must not join a job server.
+# script's own make must not join a job server. Where the lane's flow
+# fails, neither the lane's sign-off nor the top's flow starts, since both
+# would run the failed lane stage again, side by side on the same files
+# (run 014).
 signoff:
-	-$(MAKE) lane-views || rm -f $(LANE)/final.odb $(LANE)/final.gds
-	-$(MAKE) signoff-lane & lane=$$!; \
+	if $(MAKE) lane-views; then \
+	  $(MAKE) signoff-lane & lane=$$!; \
 	  if $(MAKE) top-final; then $(MAKE) signoff-top; \
-	  else rm -rf $(TOP)/final.odb $(TOP)/final.gds build/signoff/lnu; fi; wait $$lane
+	  else rm -rf $(TOP)/final.odb $(TOP)/final.gds build/signoff/lnu; fi; wait $$lane; \
+	else rm -rf $(LANE)/final.odb $(LANE)/final.gds build/signoff/lnu_lane \
+	  $(TOP)/final.odb $(TOP)/final.gds build/signoff/lnu; fi
 	$(MAKE) own-checks
 	python3 flow/verdict.py --runs build/signoff/lnu_lane build/signoff/lnu --checks $(OWN_CHECKS)
 

@@ -96,6 +96,28 @@ proc eco_finish {} {
     if {$removed} { error "$removed cells were removed by the repair" }
     puts "ECO: [dict size $changed] new or resized cells, [dict size $dirty] nets to reroute"
 
+    # Keep new cells off the die's edge. A hold buffer that the repair put at
+    # its input port's pin, against the edge, left the port's net with no
+    # route to it: sum_in_data[201] in the top (hold buffer at x 0.108 um,
+    # DRT-0206) and cmd_in_2[75] in the lane (x 0.144 um, unrouted; run 014)
+    set die [$block getDieArea]
+    set clearance [expr {int(2.0 * [$block getDbUnitsPerMicron])}]
+    set moved_in 0
+    dict for {name flag} $changed {
+      set inst [$block findInst $name]
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      set nx [expr {max($x, [$die xMin] + $clearance)}]
+      set nx [expr {min($nx, [$die xMax] - $clearance - [$box getDX])}]
+      set ny [expr {max($y, [$die yMin] + $clearance)}]
+      set ny [expr {min($ny, [$die yMax] - $clearance - [$box getDY])}]
+      if {$nx != $x || $ny != $y} {
+        $inst setLocation $nx $ny
+        incr moved_in
+      }
+    }
+    puts "new or resized cells moved off the die's edge: $moved_in"
+
     # Legalize only the new and resized cells
     set locked {}
     foreach inst [$block getInsts] {
@@ -224,7 +246,7 @@ proc eco_finish {} {
       puts $out "set violations \[drt::detailed_route_num_drvs\]"
       puts $out "puts \"routing violations: \$violations\""
       puts $out "if {\$violations != 0} { error \"\$violations routing violations remain\" }"
-      puts $out "if {!\[design_is_routed\]} { error \"unrouted nets remain\" }"
+      puts $out "if {!\[design_is_routed -verbose\]} { error \"unrouted nets remain\" }"
       puts $out "write_def $eco_stem.def"
       puts $out "write_verilog $eco_stem.v"
       puts $out "save_database"
@@ -240,6 +262,7 @@ proc eco_finish {} {
       if {!$failed} { return {} }
       set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]
       set broken [lmap {line net} [regexp -all -inline -line {checkConnectivity break, net (\S+)} $text] { set net }]
+      lappend broken {*}[lmap {line net} [regexp -all -inline -line {ODB-0232\] Net (\S+) is not routed} $text] { set net }]
       if {[llength $pins] == 0 && [llength $broken] == 0} { error "detailed route, attempt $attempt, failed" }
       return [list $pins $broken]
     }
