@@ -198,3 +198,23 @@ worst hold slack before any clock tree or hold repair.
      - 0
      - 0 (router)
      - 
+   * - :doc:`014_clean_build`
+     - ``548ae40``
+     - lane
+     - make signoff from an empty build folder: every stage, views, sign-off (SIGNOFF OPEN)
+     - +23.0 (extracted, SS)
+     - 0
+     - +9.5 (extracted, FF)
+     - 0
+     - 0 (router and deck on 88 of 440 windows), LVS clean
+     - 15,206 (115,459 cells)
+   * - :doc:`014_clean_build`
+     - ``548ae40``
+     - top
+     - make signoff from an empty build folder: global route and repair; detailed route running at the landing
+     - -65.9 (global route, SS, after repair)
+     - -102.3
+     - 
+     - 0
+     - 
+     - 

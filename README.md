@@ -16,30 +16,29 @@ reciprocal root and the AXI4-Lite registers.
 logic in the west column, the clock trunk's buffers along the channel and in
 the east strip, the eight lanes as frames.*
 
-**Status: not signed off.** The RTL is frozen at commit `2d0cdc3`. Run 013
-(`runs/013_make_signoff.rst`) started `make signoff` on the build folder of
-run 012, so that only changed stages ran. The lane (its run 012 database,
-flow of `ffa87ce`) is SIGNOFF OPEN, open only on size and on the port
-registers' offset from the mean clock arrival (58.2 ps against 55.5 ps). The
-top was built again from synthesis with the flow of `cd556b4`: its tree is
-balanced against the routed lane's views, its wide stream-port leaves are
-split, the channel row that shorted the north lanes is cut back, the resets
-are bounded from the pin in both modes, and the GDS stream now finds the
-lane's LEF. It routed with no violation (0 after 25 passes, 771 mm of
-wire); its slow-corner ECO brought setup from -64.0 to -58.8 ps and hold
-from -11.6 to +10.0 ps at SS, but its reroute failed (DRT-0206 on the port
-net `sum_in_data[201]` in the third attempt). `make signoff` then ran to its
-verdict for the first time, as one command: the lane SIGNOFF OPEN, the top
-without a report, own checks 3 of 6. The top has no verdict of run 013, and
-its failing items below are still run 012's. Each figure names the run
-record and the commit that made it.
+**Status: not signed off.** The RTL is frozen at commit `2d0cdc3`. Run 014
+(`runs/014_clean_build.rst`, flow of `548ae40`) is `make signoff` from an
+empty build folder on a new machine, the first rebuild of both levels from
+committed files alone. The lane ran through every stage to GDS and views
+and is SIGNOFF OPEN, open only on size and on the port registers' offset
+from the mean clock arrival (59.4 ps against 55.5 ps, 29 of 672): setup
++23.0 ps at SS, hold +9.5 ps at FF, IR drop 0.478%, DRC 0, LVS clean. Its
+ECO needed the two fixes of `548ae40` (new cells kept off the die's edge,
+and an unrouted net retried; its third route attempt was clean). The top,
+with the dense M8 and M9 supply mesh of `062e934`, reached global route
+with no overflow and -65.9 ps of setup at SS after repair; its detailed
+route was running at this landing, so the top has no verdict of run 014,
+and its failing items below are still run 012's. A trial that splits the
+wide clock gates before the tree gave -37.8 ps at the same stage and is not
+yet in the flow (its test-enable nets need buffering). Each figure names
+the run record and the commit that made it.
 
 ## Verdict by level
 
 | Level | Verdict | Failing items by class | Run, commit |
 |---|---|---|---|
-| `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 58.2 ps from the mean arrival against 55.5 ps (109 of 672). Passes: 26 checks (27 with the goals check in run 013's three runs on the same database), among them slack (setup +30.1 ps, hold +9.9 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (48.4 ps against 60 ps), rtl, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW) | run 012, `ffa87ce` |
-| `lnu` | no verdict: run 012's second sign-off run was stopped in drc and gatesim; run 013's top had not reached sign-off at this landing | run 012's items (run 013 changes the causes of lvs, routing, the channel's IR drop, the reset paths and the stream-port leaves, not yet judged): slack: setup -125.5 ps at SS, hold -59.0 ps at FF and -36.0 ps at TT, -150.3 ps at SS in shift mode (`axi_aresetn`); electrical: 33 pins over the slew limit at SS; size 48,151 (open). rtl: 160 registers of u_row_stats.store differ from the RTL (equiv to the synthesized netlist passes); ir: 7.0% (VDD) and 2.7% (VSS) against 1.5%; clocks: clock-pin slew 367.5 ps against 60 ps at 92 pins, port registers up to 130.5 ps from the mean; lvs: the mirrored south row's lanes stand elsewhere in the GDS than in the database; routing: four VDD rail shorts with the north lanes' obstructions. Passes so far: lock, placement, grid, design, structure, crossings, equiv, macros, bench, coverage, corners, parasitics, power, exceptions, constrained, sdc, mutants, and gatesim in the first run (killed for want of memory). Own checks: scan shift 8 of 8 chains; layout check 6 of 8 (channel 8.088 um against 8.1 um, trunk on M4 and M5) | run 012, `2518017` |
+| `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 59.4 ps from the mean arrival against 55.5 ps (29 of 672). Passes: 27 checks, among them slack (setup +23.0 ps, hold +9.5 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (48.0 ps against 60 ps), rtl, equiv, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW) | run 014, `548ae40` |
+| `lnu` | no verdict: run 012's second sign-off run was stopped in drc and gatesim; run 013's top stopped in its ECO; run 014's top was in detailed route at this landing | run 012's items (run 013 changes the causes of lvs, routing, the channel's IR drop, the reset paths and the stream-port leaves, not yet judged): slack: setup -125.5 ps at SS, hold -59.0 ps at FF and -36.0 ps at TT, -150.3 ps at SS in shift mode (`axi_aresetn`); electrical: 33 pins over the slew limit at SS; size 48,151 (open). rtl: 160 registers of u_row_stats.store differ from the RTL (equiv to the synthesized netlist passes); ir: 7.0% (VDD) and 2.7% (VSS) against 1.5%; clocks: clock-pin slew 367.5 ps against 60 ps at 92 pins, port registers up to 130.5 ps from the mean; lvs: the mirrored south row's lanes stand elsewhere in the GDS than in the database; routing: four VDD rail shorts with the north lanes' obstructions. Passes so far: lock, placement, grid, design, structure, crossings, equiv, macros, bench, coverage, corners, parasitics, power, exceptions, constrained, sdc, mutants, and gatesim in the first run (killed for want of memory). Own checks: scan shift 8 of 8 chains; layout check 6 of 8 (channel 8.088 um against 8.1 um, trunk on M4 and M5) | run 012, `2518017` |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -59,10 +58,10 @@ record and the commit that made it.
 | Scan shift through every chain | every chain | 10 of 10 chains on the placed databases (`b096e83`); the routed lane's 2 of 2 | `tests/scan`, run 012 for the lane |
 | Lane size | 78,000 logic cells (1.5 x 52,000) | 98,762 | synthesis of `2d0cdc3` |
 | Top size | 48,000 logic cells (1.5 x 32,000) | 48,151 (52,873 cells) | synthesis of `2d0cdc3` |
-| Lane setup at SS, routed and extracted | met | +30.1 ps (sign-off) | run 012, `ffa87ce` |
-| Lane hold, routed and extracted | met | +9.9 ps at FF (sign-off) | run 012, `ffa87ce` |
-| Lane detailed route | no violations | 0 after 26 passes, 695 mm of wire; 0 after the ECO's route | run 012, `ffa87ce` |
-| Lane LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 012, `ffa87ce` |
+| Lane setup at SS, routed and extracted | met | +23.0 ps (sign-off) | run 014, `548ae40` |
+| Lane hold, routed and extracted | met | +9.5 ps at FF (sign-off) | run 014, `548ae40` |
+| Lane detailed route | no violations | 0, 694.7 mm of wire; 0 after the ECO's third route attempt | run 014, `548ae40` |
+| Lane LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 014, `548ae40` |
 | Lane layout check | every item | 5 of 5 (utilization 50.0%, nothing above M6) | run 012, `ffa87ce` |
 | Lane outline at 54% utilization | RTL freeze | 194.4 x 216.27 um, 53.9% at the floorplan | `2d0cdc3` |
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
@@ -71,12 +70,13 @@ record and the commit that made it.
 | SLVT share | at most 28% of cells | lane 27.0% at placement | run 012, `ffa87ce` |
 | Top global-route overflow | none | 0, with the channel kept free of logic (7,830 in run 007's trial route) | run 009, `74f6635` |
 | Top pin access | every pin | every lane pin reached with the south row 12 nm higher; about 1,200 route violations left at its M6 pins | run 009, `74f6635` |
-| Lane power on the sustained workload | stated in the specification | 85.6 mW a lane | run 012, `ffa87ce` |
-| Lane IR drop | 0.5% share | 0.478% | run 012, `ffa87ce` |
+| Lane power on the sustained workload | stated in the specification | 85.6 mW a lane | run 014, `548ae40` |
+| Lane IR drop | 0.5% share | 0.478% | run 014, `548ae40` |
 | Lane rtl check | every register matches the RTL | fails on run 008's netlist; passes on the next netlist, synthesized with the array-mapping hook | run 010 |
 | Top detailed route | no violations | 0 after 25 passes, 758 mm of wire; 0 after the slow-corner ECO's route | run 012, `2518017` |
 | Top detailed route, run 013 | no violations | 0 after 25 passes (37,167 after the first), 771 mm of wire | run 013, `cd556b4` |
 | Top global-route overflow, run 013 | none | 0 (1,794 with clock nets kept to M6 and M7; 451 with the array-keeping synthesis) | run 013, `cd556b4` |
+| Top global route, run 014 | no overflow, timing nearly met | overflow 0, 904.8 mm; setup -65.9 ps at SS after repair | run 014, `548ae40` |
 | Top scan shift | every chain | 8 of 8 chains on the routed top | run 012, `tests/scan` |
 | Flat timing across both levels (SS, functional) | setup and hold met, budgets | run 012's top: setup -110.76 ps, hold -40.50 ps, insertion 1,078 ps (AXI 943 ps), flat skew 407 ps | run 013, `flow/flat_timing.sh` |
 | IR drop, power, DRC, LVS of the top | specification | not judged: no top sign-off run has finished | runs 012, 013 |
@@ -114,6 +114,11 @@ Closed:
   places all eight lanes where the database has them); the flat-timing
   check counts drivers without loads apart and was seen to fail on a lane
   SPEF with one net in twenty dropped.
+- Run 014: both levels rebuilt from committed files alone, in an empty
+  build folder on a new machine; the lane's figures came back within a few
+  picoseconds of run 012's (setup +23.0 against +30.1 ps, the same IR drop,
+  power and wire), and `make signoff` no longer runs a failed lane stage
+  twice side by side.
 - Run 012: the lane's IR drop and clock-pin slew; the top's detailed route
   without violations, its ECO stage and abutment wires, and its
   equivalence (lane scan inputs held at 0 in the functional comparison),
@@ -121,12 +126,14 @@ Closed:
   and gatesim checks.
 
 Open:
-- The top's ECO route: run 013's slow-corner ECO (flow of `cd556b4`) failed
-  in its third detailed-route attempt with DRT-0206, a port net whose new
-  hold buffer left the port pin unconnected; the retry loop of
-  `flow/eco.tcl` handles only DRT-1231 (pins without access point). No top
-  sign-off run has finished, so the top has no verdict, and its DRC, IR
-  drop, power and LVS are not judged on any run.
+- The top's routing and sign-off: run 014's top was in detailed route at
+  this landing (flow of `548ae40`), so no top sign-off run has finished and
+  the top has no verdict; its DRC, IR drop, power and LVS are not judged on
+  any run. The ECO's route now retries a net left in pieces (DRT-0206) and a
+  net left unrouted, and keeps new cells off the die's edge; on run 013's
+  database the slow-corner ECO's route was clean in its fourth attempt (a
+  run whose logs were lost with the old machine), and the top's fast-corner
+  ECO session has never run to its end.
 - The top's timing and slew, as run 012 measured them: setup -125.5 ps at
   SS, hold -59.0 ps at FF and -36.0 ps at TT, 33 slew violations. Run 013
   balances the tree against the routed lane's views (the tree-stage views
@@ -147,7 +154,9 @@ Open:
 - The top's IR drop: 7.0% on VDD at the channel's top rail (removed in run
   013) and 2.7% on VSS against 1.5% (run 012); away from that rail, run
   012's drop map still reaches 2.86% at the lanes' supply terminals and
-  1.9% in the column and the strip, so the grid above M7 needs more metal.
+  1.9% in the column and the strip, so the grid above M7 needed more metal:
+  since `062e934` M8 and M9 are a dense mesh (1.8 um straps at 8.1 and
+  8.0 um) fed at the tile's points every 40 um, not yet through sign-off.
 - The top's LVS and routing items of run 012 (the mirrored lanes misplaced
   in the GDS, four rail shorts with the north lanes' obstructions): causes
   fixed in run 013 (the stream's LEF paths, the channel's top row), not yet
@@ -165,10 +174,13 @@ Open:
   170 ps (run 012), and the top's flops at about 1.1 ns against 600 ps.
 - The lane is 97,759 logic cells against 78,000, and the top 48,151 against
   48,000.
-- `make signoff` ran to its verdict as one command in run 013 (third
-  start), on the build folder of run 012, but the top's flow stopped in its
-  ECO, so the top's sign-off, its own checks and the hand-off views were not
-  reached; it has not yet run from an empty build folder.
+- `make signoff` from an empty build folder (run 014): the lane ran end to
+  end to its sign-off; the top had reached detailed route at this landing,
+  so the top's sign-off, the own checks on the top, flat timing and the
+  hand-off views were not reached in this run.
+- The split of wide clock gates (run 014's trial, -37.8 ps against -65.9 ps
+  at global route) is not in the flow: the copies' test-enable nets need
+  buffering (877.5 ps of slew).
 
 Noticed and not changed:
 - The mask hash's last round cancels its own sum of words 0 and 3 in the
@@ -182,6 +194,15 @@ Noticed and not changed:
   top no longer uses those views.
 - `make signoff` ran the lane's sign-off three times on the same lane
   database in run 013, once for each start.
+- The lane's detailed placement does not repeat byte for byte at a fixed
+  thread count: run again at six threads from the same netlist, it mirrored
+  one cell more (0.5 um of HPWL), so every later stage ran again (run 014).
+  A make with another `NUM_CORES` in the same build folder reruns every
+  stage it reaches, which is how that rerun came about.
+- The floorplan check (`make top-check`) fails two items on every top since
+  run 009, both from the south row's 12 nm lift that puts its M4 pins on
+  the tracks: the south lanes stand off the core's south edge and the
+  middle channel is 8.088 um against 8.1 um.
 
 ## Running it
 
