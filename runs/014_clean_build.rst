@@ -197,8 +197,18 @@ Top
        at 378.6 ps
      - 24.8
    * - detailed route
-     - started at the landing, on eight threads
+     - 36,703 violations after the first pass, 0 after 22 passes; 773.5 mm
+       of wire (run 013: 37,167, 0 after 25, 770.7 mm)
+     - 47.9
+   * - ECO, slow corner
+     - started at the landing
      - 
+
+.. image:: pictures/top_route_014.png
+
+*The top after detailed routing (run 014), M4 to M7: the west column's
+logic and ports, the channel with the clock trunk, the eight lanes as their
+abstracts under the top's M7 straps.*
 
 The margin on the global route's slew repair did not bring the extracted
 slews down at this stage: the worst that it leaves are clock nets (the AXI
@@ -258,6 +268,6 @@ split can go in.
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone of ``062e934`` with an empty HOME: passed in
-25 min 0 s. A clean clone of ``548ae40`` was started before the landing
-(see the README for its result).
+``.ci/run`` in a clean clone with an empty HOME: passed on ``062e934`` in
+25 min 0 s and on ``548ae40`` in 25 min 12 s (exit 0). The later commits
+change records and documents only.

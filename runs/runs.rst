@@ -211,10 +211,10 @@ worst hold slack before any clock tree or hold repair.
    * - :doc:`014_clean_build`
      - ``548ae40``
      - top
-     - make signoff from an empty build folder: global route and repair; detailed route running at the landing
+     - make signoff from an empty build folder: detailed route (0 violations, 773.5 mm); slow-corner ECO running at the landing
      - -65.9 (global route, SS, after repair)
      - -102.3
      - 
      - 0
-     - 
+     - 0 (router)
      - 

@@ -26,8 +26,9 @@ from the mean clock arrival (59.4 ps against 55.5 ps, 29 of 672): setup
 ECO needed the two fixes of `548ae40` (new cells kept off the die's edge,
 and an unrouted net retried; its third route attempt was clean). The top,
 with the dense M8 and M9 supply mesh of `062e934`, reached global route
-with no overflow and -65.9 ps of setup at SS after repair; its detailed
-route was running at this landing, so the top has no verdict of run 014,
+with no overflow and -65.9 ps of setup at SS after repair, and routed with
+no violation (0 after 22 passes, 773.5 mm); its slow-corner ECO was
+running at this landing, so the top has no verdict of run 014,
 and its failing items below are still run 012's. A trial that splits the
 wide clock gates before the tree gave -37.8 ps at the same stage and is not
 yet in the flow (its test-enable nets need buffering). Each figure names
@@ -38,7 +39,7 @@ the run record and the commit that made it.
 | Level | Verdict | Failing items by class | Run, commit |
 |---|---|---|---|
 | `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 59.4 ps from the mean arrival against 55.5 ps (29 of 672). Passes: 27 checks, among them slack (setup +23.0 ps, hold +9.5 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (48.0 ps against 60 ps), rtl, equiv, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW) | run 014, `548ae40` |
-| `lnu` | no verdict: run 012's second sign-off run was stopped in drc and gatesim; run 013's top stopped in its ECO; run 014's top was in detailed route at this landing | run 012's items (run 013 changes the causes of lvs, routing, the channel's IR drop, the reset paths and the stream-port leaves, not yet judged): slack: setup -125.5 ps at SS, hold -59.0 ps at FF and -36.0 ps at TT, -150.3 ps at SS in shift mode (`axi_aresetn`); electrical: 33 pins over the slew limit at SS; size 48,151 (open). rtl: 160 registers of u_row_stats.store differ from the RTL (equiv to the synthesized netlist passes); ir: 7.0% (VDD) and 2.7% (VSS) against 1.5%; clocks: clock-pin slew 367.5 ps against 60 ps at 92 pins, port registers up to 130.5 ps from the mean; lvs: the mirrored south row's lanes stand elsewhere in the GDS than in the database; routing: four VDD rail shorts with the north lanes' obstructions. Passes so far: lock, placement, grid, design, structure, crossings, equiv, macros, bench, coverage, corners, parasitics, power, exceptions, constrained, sdc, mutants, and gatesim in the first run (killed for want of memory). Own checks: scan shift 8 of 8 chains; layout check 6 of 8 (channel 8.088 um against 8.1 um, trunk on M4 and M5) | run 012, `2518017` |
+| `lnu` | no verdict: run 012's second sign-off run was stopped in drc and gatesim; run 013's top stopped in its ECO; run 014's top was in its ECO at this landing | run 012's items (run 013 changes the causes of lvs, routing, the channel's IR drop, the reset paths and the stream-port leaves, not yet judged): slack: setup -125.5 ps at SS, hold -59.0 ps at FF and -36.0 ps at TT, -150.3 ps at SS in shift mode (`axi_aresetn`); electrical: 33 pins over the slew limit at SS; size 48,151 (open). rtl: 160 registers of u_row_stats.store differ from the RTL (equiv to the synthesized netlist passes); ir: 7.0% (VDD) and 2.7% (VSS) against 1.5%; clocks: clock-pin slew 367.5 ps against 60 ps at 92 pins, port registers up to 130.5 ps from the mean; lvs: the mirrored south row's lanes stand elsewhere in the GDS than in the database; routing: four VDD rail shorts with the north lanes' obstructions. Passes so far: lock, placement, grid, design, structure, crossings, equiv, macros, bench, coverage, corners, parasitics, power, exceptions, constrained, sdc, mutants, and gatesim in the first run (killed for want of memory). Own checks: scan shift 8 of 8 chains; layout check 6 of 8 (channel 8.088 um against 8.1 um, trunk on M4 and M5) | run 012, `2518017` |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -77,6 +78,7 @@ the run record and the commit that made it.
 | Top detailed route, run 013 | no violations | 0 after 25 passes (37,167 after the first), 771 mm of wire | run 013, `cd556b4` |
 | Top global-route overflow, run 013 | none | 0 (1,794 with clock nets kept to M6 and M7; 451 with the array-keeping synthesis) | run 013, `cd556b4` |
 | Top global route, run 014 | no overflow, timing nearly met | overflow 0, 904.8 mm; setup -65.9 ps at SS after repair | run 014, `548ae40` |
+| Top detailed route, run 014 | no violations | 0 after 22 passes (36,703 after the first), 773.5 mm of wire | run 014, `548ae40` |
 | Top scan shift | every chain | 8 of 8 chains on the routed top | run 012, `tests/scan` |
 | Flat timing across both levels (SS, functional) | setup and hold met, budgets | run 012's top: setup -110.76 ps, hold -40.50 ps, insertion 1,078 ps (AXI 943 ps), flat skew 407 ps | run 013, `flow/flat_timing.sh` |
 | IR drop, power, DRC, LVS of the top | specification | not judged: no top sign-off run has finished | runs 012, 013 |
@@ -126,7 +128,7 @@ Closed:
   and gatesim checks.
 
 Open:
-- The top's routing and sign-off: run 014's top was in detailed route at
+- The top's ECO and sign-off: run 014's top was in its slow-corner ECO at
   this landing (flow of `548ae40`), so no top sign-off run has finished and
   the top has no verdict; its DRC, IR drop, power and LVS are not judged on
   any run. The ECO's route now retries a net left in pieces (DRT-0206) and a
@@ -175,7 +177,7 @@ Open:
 - The lane is 97,759 logic cells against 78,000, and the top 48,151 against
   48,000.
 - `make signoff` from an empty build folder (run 014): the lane ran end to
-  end to its sign-off; the top had reached detailed route at this landing,
+  end to its sign-off; the top was routed and in its ECO at this landing,
   so the top's sign-off, the own checks on the top, flat timing and the
   hand-off views were not reached in this run.
 - The split of wide clock gates (run 014's trial, -37.8 ps against -65.9 ps
