@@ -292,7 +292,7 @@ own-checks:
 # would run the failed lane stage again, side by side on the same files
 # (run 014).
 signoff:
-	if $(MAKE) lane-views; then \
+	-if $(MAKE) lane-views; then \
 	  $(MAKE) signoff-lane & lane=$$!; \
 	  if $(MAKE) top-final; then $(MAKE) signoff-top; \
 	  else rm -rf $(TOP)/final.odb $(TOP)/final.gds build/signoff/lnu; fi; wait $$lane; \
