@@ -270,4 +270,7 @@ Continuous integration
 
 ``.ci/run`` in a clean clone with an empty HOME: passed on ``062e934`` in
 25 min 0 s and on ``548ae40`` in 25 min 12 s (exit 0). The later commits
-change records and documents only.
+change records and documents, and ``f6c4c25`` puts back the ignored status
+on ``make signoff``'s lane-and-top line, which ``make ci`` does not run;
+CI was not run again on them. The top's slow-corner ECO was stopped with
+the session, so the next ``make signoff`` runs it again.
