@@ -125,3 +125,81 @@ proc split_wide_leaves {max_span} {
   }
   puts "leaves split for sinks over $max_span um: $split, leaf buffers added: $added"
 }
+
+# Split each clock gate whose registers spread over more than max_span (um,
+# half perimeter of their pins' box) into copies along the box's longer
+# side, each with the gate's own clock, enable and test-enable nets and a
+# group of the registers, placed at the group's centroid; the caller
+# legalizes them. A gate is reached by the tree as early as its subtree is
+# deep: the stream ports' gates drive 256 registers along 360 um of the west
+# edge, and their enables, which come from the ports' ready inputs, were
+# checked against a gate clock about 400 ps ahead of the registers' mean
+# (the worst setup endpoint of runs 012 and 013). Smaller subtrees bring the
+# gates' clock later and need fewer delay buffers ahead of the ungated
+# registers. The top's clock stage calls it before the tree is built.
+proc split_wide_gates {max_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+  set split 0
+  set added 0
+  foreach inst $gates {
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $max_span} continue
+    set groups [expr {min([llength $sinks], int(ceil(($width + $height) / $max_span)))}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set master [$inst getMaster]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+    for {set group 0} {$group * $size < [llength $sinks]} {incr group} {
+      set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set cx 0.0
+      set cy 0.0
+      foreach sink $members {
+        set cx [expr {$cx + [lindex $sink 1] / [llength $members]}]
+        set cy [expr {$cy + [lindex $sink 2] / [llength $members]}]
+      }
+      if {$group == 0} {
+        set gate $inst
+      } else {
+        incr added
+        set gate [odb::dbInst_create $block $master [$inst getName]_split$group]
+        set net [odb::dbNet_create $block [$output getName]_split$group]
+        $net setSigType CLOCK
+        foreach {terminal input} $inputs { [$gate findITerm $terminal] connect $input }
+        [$gate findITerm GCLK] connect $net
+        foreach sink $members {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      set box [$master getWidth]
+      $gate setLocation [expr {int($cx * $dbu - $box / 2.0)}] [expr {int($cy * $dbu)}]
+      $gate setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "clock gates split for sinks over $max_span um: $split, gates added: $added"
+}

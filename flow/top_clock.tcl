@@ -30,6 +30,27 @@ set_wire_rc -clock -layer M5
 
 proc microns {value} { return [expr {$value / double($::dbu)}] }
 
+# Clock gates whose registers spread wider than this (um, half perimeter)
+# are split into copies, each over a group of them, before the tree is
+# built (flow/clock_leaves.tcl)
+set gate_span_limit 60.0
+source [file join [file dirname [info script]] clock_leaves.tcl]
+split_wide_gates $gate_span_limit
+detailed_placement
+
+# The copies share their gate's enable and test-enable nets, which now reach
+# across the copies' groups. The test enable is held by case analysis in both
+# modes, so no later repair sees its nets: left so, they reached 877.5 ps of
+# slew at SS after the global route (trial on run 014's placement). Repair
+# with both test inputs free, as the placement stage does for the scan enable.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
@@ -152,7 +173,6 @@ clock_tree_synthesis -sink_clustering_enable -apply_ndr none \
   -sink_clustering_size 20 -sink_clustering_max_diameter 15 \
   -distance_between_buffers $branch_buffer_distance
 set trunk_nets {}
-source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # The clusters' diameter did not hold at the stream ports, whose registers
 # stand in a line along the west edge: leaves of 20 registers spanned up to
