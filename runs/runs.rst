@@ -218,3 +218,23 @@ worst hold slack before any clock tree or hold repair.
      - 0
      - 0 (router)
      - 
+   * - :doc:`015_top_signoff`
+     - ``f6c4c25`` (flow of ``548ae40``)
+     - top
+     - make signoff taken up from run 014's stamps: fast-corner ECO, GDS, sign-off (SIGNOFF FAIL), own checks, flat timing
+     - -129.6 (sign-off, SS)
+     - -220.2
+     - -137.6 (sign-off, FF)
+     - 0
+     - 0 (router); DRC markers at the south row's sides (756 of 3,780 windows); LVS clean
+     - 10,570 (sign-off)
+   * - :doc:`016_split_gates`
+     - ``ec13f97``
+     - top
+     - clock gates split before the tree: tree, hold, routes, both ECOs, GDS; sign-off's slack, electrical and clocks only
+     - -34.7 (sign-off, SS)
+     - -122.8
+     - met (sign-off, every corner)
+     - 0
+     - 0 (router); deck not run
+     - 

@@ -16,30 +16,35 @@ reciprocal root and the AXI4-Lite registers.
 logic in the west column, the clock trunk's buffers along the channel and in
 the east strip, the eight lanes as frames.*
 
-**Status: not signed off.** The RTL is frozen at commit `2d0cdc3`. Run 014
-(`runs/014_clean_build.rst`, flow of `548ae40`) is `make signoff` from an
-empty build folder on a new machine, the first rebuild of both levels from
-committed files alone. The lane ran through every stage to GDS and views
-and is SIGNOFF OPEN, open only on size and on the port registers' offset
-from the mean clock arrival (59.4 ps against 55.5 ps, 29 of 672): setup
-+23.0 ps at SS, hold +9.5 ps at FF, IR drop 0.478%, DRC 0, LVS clean. Its
-ECO needed the two fixes of `548ae40` (new cells kept off the die's edge,
-and an unrouted net retried; its third route attempt was clean). The top,
-with the dense M8 and M9 supply mesh of `062e934`, reached global route
-with no overflow and -65.9 ps of setup at SS after repair, and routed with
-no violation (0 after 22 passes, 773.5 mm); its slow-corner ECO was
-running at this landing, so the top has no verdict of run 014,
-and its failing items below are still run 012's. A trial that splits the
-wide clock gates before the tree gave -37.8 ps at the same stage and is not
-yet in the flow (its test-enable nets need buffering). Each figure names
-the run record and the commit that made it.
+**Status: not signed off.** The RTL is frozen at commit `2d0cdc3`. Runs 014
+and 015 (`runs/014_clean_build.rst`, `runs/015_top_signoff.rst`) are one
+`make signoff` from an empty build folder on a new machine with the flow of
+`548ae40`, started in one session and taken up from its stage stamps in the
+next. Both levels rebuilt from committed files and reached their sign-off's
+end. The lane is SIGNOFF OPEN, open only on size and on the port registers'
+offset from the mean clock arrival (59.4 ps against 55.5 ps): setup +23.0 ps
+at SS, hold +9.5 ps at FF, IR drop 0.478%, DRC 0, LVS clean. The top is
+SIGNOFF FAIL (run 015): LVS and routing are clean and its IR drop fell from 7.0% to
+1.56% (VDD) and 1.64% (VSS) against 1.5% with the dense M8 and M9 mesh; it
+fails on DRC at the mirrored south row's sides, where the top's row-end tap
+cells meet the lanes' cells 12 nm off their rails, on slack (setup -129.6 ps
+at SS at the stream ports' clock gates, hold -137.6 ps at FF on a stream
+port's scan chain), slew at four leaf buffers, the port registers' clock
+offset and clock-pin slew, IR, the rtl item of `u_row_stats.store`, the
+missing record row, and size. The slack, slew and clock items come mostly
+from the stream ports' clock gates and their long leaves: `ec13f97` splits those gates before the
+tree, and its run (run 016, `runs/016_split_gates.rst`) reached -6.6 ps at
+global route against -65.9 ps; on its routed top, sign-off's timing checks
+alone (`--only slack,electrical,clocks`) leave setup -34.7 ps at SS at six
+endpoints, hold met everywhere, and four slew misses at SS (clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins). Each figure names the run record and
+the commit that made it.
 
 ## Verdict by level
 
 | Level | Verdict | Failing items by class | Run, commit |
 |---|---|---|---|
 | `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 59.4 ps from the mean arrival against 55.5 ps (29 of 672). Passes: 27 checks, among them slack (setup +23.0 ps, hold +9.5 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (48.0 ps against 60 ps), rtl, equiv, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW) | run 014, `548ae40` |
-| `lnu` | no verdict: run 012's second sign-off run was stopped in drc and gatesim; run 013's top stopped in its ECO; run 014's top was in its ECO at this landing | run 012's items (run 013 changes the causes of lvs, routing, the channel's IR drop, the reset paths and the stream-port leaves, not yet judged): slack: setup -125.5 ps at SS, hold -59.0 ps at FF and -36.0 ps at TT, -150.3 ps at SS in shift mode (`axi_aresetn`); electrical: 33 pins over the slew limit at SS; size 48,151 (open). rtl: 160 registers of u_row_stats.store differ from the RTL (equiv to the synthesized netlist passes); ir: 7.0% (VDD) and 2.7% (VSS) against 1.5%; clocks: clock-pin slew 367.5 ps against 60 ps at 92 pins, port registers up to 130.5 ps from the mean; lvs: the mirrored south row's lanes stand elsewhere in the GDS than in the database; routing: four VDD rail shorts with the north lanes' obstructions. Passes so far: lock, placement, grid, design, structure, crossings, equiv, macros, bench, coverage, corners, parasitics, power, exceptions, constrained, sdc, mutants, and gatesim in the first run (killed for want of memory). Own checks: scan shift 8 of 8 chains; layout check 6 of 8 (channel 8.088 um against 8.1 um, trunk on M4 and M5) | run 012, `2518017` |
+| `lnu` | SIGNOFF FAIL | failed: drc (on 756 of 3,780 windows, 550 markers each of M1.W.1, M2.W.1, LIG.W.1, LIG.LISD.OV.1, 1,100 of V1.S.2, 17 of FIN.S.1, at the south row's west and east sides), record (no row in `runs/signoff.csv`), lvs and routing (only their pending rows, now removed: every measured item passed). Open: slack (setup -129.6 ps at SS, 3 endpoints at the stream ports' clock gates; hold -137.6 ps at FF, -120.7 ps at TT, -90.9 ps at SS in both modes on `u_res_port`'s scan chain); electrical (8 pins over 0.32 ns at SS, 4 at TT and FF); clocks (port registers up to 190.2 ps from the mean against 55.5 ps, clock-pin slew 118.1 ps against 60 ps at 5 pins); ir (1.559% VDD, 1.635% VSS against 1.5%); rtl (160 registers of `u_row_stats.store`); size (48,151 against 48,000); levels (the lane is OPEN). Passes: lock, placement, design, structure, grid, crossings, equiv, macros, bench, parasitics, corners, coverage, gatesim, power (701.65 mW), mutants, exceptions, constrained, sdc, goals. Own checks: reset 3 of 3, lane-bus latency 33 of 33, scan shift 10 of 10 chains, lane layout 5 of 5; failed: top layout 6 of 8 (channel 8.088 um, trunk on M4 and M5), flat timing (setup -244.09 ps at SS, insertion 1,158.5 ps, flat skew 478.3 ps). Run 016 (`ec13f97`, timing checks only): setup -34.7 ps at SS (6 endpoints), hold met, 4 slew misses at SS, clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins | run 015, `f6c4c25` (flow of `548ae40`) |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -63,12 +68,13 @@ the run record and the commit that made it.
 | Lane hold, routed and extracted | met | +9.5 ps at FF (sign-off) | run 014, `548ae40` |
 | Lane detailed route | no violations | 0, 694.7 mm of wire; 0 after the ECO's third route attempt | run 014, `548ae40` |
 | Lane LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 014, `548ae40` |
-| Lane layout check | every item | 5 of 5 (utilization 50.0%, nothing above M6) | run 012, `ffa87ce` |
+| Lane layout check | every item | 5 of 5 (utilization 50.0%, nothing above M6) | run 015 (lane of run 014, `548ae40`) |
+| Top layout check | every item | 6 of 8: the middle channel 8.088 um against 8.1 um, the trunk on M4 and M5 instead of M6 and M7 | run 015, `548ae40` |
 | Lane outline at 54% utilization | RTL freeze | 194.4 x 216.27 um, 53.9% at the floorplan | `2d0cdc3` |
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
-| Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | lane alone 231 to 576 ps; with the top's trunk about 1.1 ns (lane pins at 649 ps against 420) | runs 006, 009 |
-| Clock skew across both levels | 100 ps | top registers within 25 ps of the lanes' mean (the trunk stage's estimate); lane alone 345 ps over corners and sinks | runs 006, 009 |
-| SLVT share | at most 28% of cells | lane 27.0% at placement | run 012, `ffa87ce` |
+| Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | flat, run 015: 1,158.5 ps at SS, 919.7 ps at TT, 784.5 ps at FF (AXI 936.3 ps at SS) | run 015, `flow/flat_timing.sh` |
+| Clock skew across both levels | 100 ps | flat, run 015: 478.3 ps at SS, 392.7 ps at TT, 346.0 ps at FF | run 015, `flow/flat_timing.sh` |
+| SLVT share | at most 28% of cells | lane 25.7% of 115,459 cells, top 20.0% of 76,871 cells, routed | run 015, `548ae40` |
 | Top global-route overflow | none | 0, with the channel kept free of logic (7,830 in run 007's trial route) | run 009, `74f6635` |
 | Top pin access | every pin | every lane pin reached with the south row 12 nm higher; about 1,200 route violations left at its M6 pins | run 009, `74f6635` |
 | Lane power on the sustained workload | stated in the specification | 85.6 mW a lane | run 014, `548ae40` |
@@ -79,9 +85,15 @@ the run record and the commit that made it.
 | Top global-route overflow, run 013 | none | 0 (1,794 with clock nets kept to M6 and M7; 451 with the array-keeping synthesis) | run 013, `cd556b4` |
 | Top global route, run 014 | no overflow, timing nearly met | overflow 0, 904.8 mm; setup -65.9 ps at SS after repair | run 014, `548ae40` |
 | Top detailed route, run 014 | no violations | 0 after 22 passes (36,703 after the first), 773.5 mm of wire | run 014, `548ae40` |
-| Top scan shift | every chain | 8 of 8 chains on the routed top | run 012, `tests/scan` |
-| Flat timing across both levels (SS, functional) | setup and hold met, budgets | run 012's top: setup -110.76 ps, hold -40.50 ps, insertion 1,078 ps (AXI 943 ps), flat skew 407 ps | run 013, `flow/flat_timing.sh` |
-| IR drop, power, DRC, LVS of the top | specification | not judged: no top sign-off run has finished | runs 012, 013 |
+| Top scan shift | every chain | 8 of 8 chains on the routed top | run 015, `tests/scan` |
+| Flat timing across both levels, every corner and mode | setup and hold met, budgets | run 015: setup -244.09 ps at SS, -14.05 ps at TT, +109.80 ps at FF; hold -90.88, -120.72, -137.64 ps (both modes) | run 015, `flow/flat_timing.sh` |
+| Top global route, run 016 (gates split) | no overflow, timing nearly met | overflow 0, 893.8 mm; setup -6.6 ps at SS after repair | run 016, `ec13f97` |
+| Top detailed route, runs 015 and 016 | no violations | 0 after the ECOs' third route attempts (780.5 mm in run 015); run 016: 0 after the last pass (35,748 after the first), 760.4 mm | runs 015, 016 |
+| Top setup and hold, sign-off | met | run 015: setup -129.6 ps at SS, hold -137.6 ps at FF; run 016: setup -34.7 ps at SS (6 endpoints), hold met at every corner and mode | run 015 `548ae40`, run 016 `ec13f97` |
+| Top IR drop | 1.5% share | 1.559% (VDD), 1.635% (VSS), at the lanes' supply terminals | run 015, `548ae40` |
+| Top power on the sustained workload | stated in the specification | 701.65 mW (each lane at 85.63 mW of its own run) | run 015, `548ae40` |
+| Top DRC | no violation | 3 of 9 items on 756 of 3,780 windows: markers at the mirrored south row's sides only | run 015, `548ae40` |
+| Top LVS | clean | passes (metal traced to the cells' and lanes' pins) | run 015, `548ae40` |
 
 ## What is closed and what is open
 
@@ -95,14 +107,15 @@ Closed:
   and the four-state reset simulation (`tests/reset_x`).
 - The flow's stages at both levels from synthesis to GDS and the lane's views
   for the top (one Liberty view a corner, each in a session of its own),
-  `make signoff` and `make handoff`. The lane has run through every stage;
-  `make signoff` and `make handoff` have not run end to end.
+  `make signoff` and `make handoff`. `make signoff` has run end to end
+  (runs 014 and 015); `make handoff` has not run.
 - The project's own checks, each seen to fail on a bad input: scan shift
   simulation (`tests/scan`, passed on the placed databases), lane-bus latency
   (`tests/lane_bus`, passed), the routed layout check (`flow/check_layout.py`)
   and flat timing across both levels with the clock budgets
-  (`flow/flat_timing.sh`). The layout check passes the routed lane; flat
-  timing has not run, since the top is not routed.
+  (`flow/flat_timing.sh`). All ran on run 015's routed levels: scan shift
+  10 of 10 chains, lane-bus latency 33 of 33, the layout check 5 of 5 on
+  the lane and 6 of 8 on the top, flat timing on all three corners in both modes (failed: see Open).
 - The top's floorplan puts the mirrored south row's M4 lane pins on the
   top's tracks and keeps the channel free of logic, and its clock stage
   (`flow/top_clock.tcl`) lays the planned trunk and balances the top's
@@ -121,6 +134,14 @@ Closed:
   picoseconds of run 012's (setup +23.0 against +30.1 ps, the same IR drop,
   power and wire), and `make signoff` no longer runs a failed lane stage
   twice side by side.
+- Run 015: `make signoff` from an empty build folder ran end to end over
+  two sessions (runs 014 and 015): both levels to GDS, both sign-off runs,
+  the own checks and the verdict. The top's LVS and routing pass, its IR
+  drop fell from 7.0% to 1.6% with the dense M8 and M9 mesh, and the scan
+  shift passes all 8 chains of the routed top.
+- Run 016: the wide clock gates split before the tree (`ec13f97`), with
+  their enable and test-enable nets repaired; the top's hold is met at every
+  corner and mode by sign-off's slack check.
 - Run 012: the lane's IR drop and clock-pin slew; the top's detailed route
   without violations, its ECO stage and abutment wires, and its
   equivalence (lane scan inputs held at 0 in the functional comparison),
@@ -128,63 +149,60 @@ Closed:
   and gatesim checks.
 
 Open:
-- The top's ECO and sign-off: run 014's top was in its slow-corner ECO at
-  this landing (flow of `548ae40`), so no top sign-off run has finished and
-  the top has no verdict; its DRC, IR drop, power and LVS are not judged on
-  any run. The ECO's route now retries a net left in pieces (DRT-0206) and a
-  net left unrouted, and keeps new cells off the die's edge; on run 013's
-  database the slow-corner ECO's route was clean in its fourth attempt (a
-  run whose logs were lost with the old machine), and the top's fast-corner
-  ECO session has never run to its end.
-- The top's timing and slew, as run 012 measured them: setup -125.5 ps at
-  SS, hold -59.0 ps at FF and -36.0 ps at TT, 33 slew violations. Run 013
-  balances the tree against the routed lane's views (the tree-stage views
-  overstated the lane's clock-to-output by about 160 ps) and bounds the
-  resets from the pin in both modes, which removes the shift-mode hold miss
-  of `axi_aresetn` and the reset bound that counted from the mean arrival.
-  Still standing: the output port's clock gates are clocked about 400 ps
-  before the registers' mean, from which input budgets count.
-- The top's clocks: clock-pin slew up to 367.5 ps and port registers up to
-  130.5 ps from the mean at the stream ports (run 012). Run 013 splits the
-  leaves wider than 40 um; at its global route the split leaves' feed net
-  had 368.7 ps of slew and the AXI clock multiplexer's inputs 652 ps, for
-  the ECO's clock-net repair.
+- The top's DRC (run 015): markers on every sampled window along the
+  mirrored south row's west and east sides (x 54.0 and 831.6 um), where the
+  top's 1,604 row-end tap cells abut the lanes' edge cells with rails and
+  fins 12 nm off, since the south row is raised 12 nm to put its M4 pins on
+  track. A lift of 0.54 um keeps the pins on track and the row grid, but
+  narrows the channel to 7.56 um (8.1 um planned) or grows the die past its
+  area goal; a gap between the top's rows and rails and the south row's
+  sides is the other way. Either needs the top again from its floorplan.
+- The top's timing: run 015 setup -129.6 ps at SS and hold -137.6 ps at
+  FF; run 016 (`ec13f97`, the wide clock gates split) setup -34.7 ps at SS
+  at six enables of the broadcast unit's gate copies and hold met, by
+  sign-off's timing checks alone. The ECO times the nets that it changes
+  without wires, and its fast-corner session does not time the slow
+  corner, so a miss can appear after it; a second ECO round on the
+  extracted result is the next step.
+- The top's slew (run 016: 4 pins in `u_feed` at SS, up to 0.355 ns) and
+  clocks (run 015: port registers up to 190.2 ps from the mean, clock-pin
+  slew 118.1 ps at TT; run 016: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins, the worst `u_outport/g_slot[6].res_half[9]` on a leaf of 8 registers spanning 215 um under a gate copy, a leaf that the 40 um leaf split did not catch; not traced further).
 - The top's clock trunk is routed on M4 and M5, not on M6 and M7 as
   planned: keeping every clock net that drives no register to M6 and M7
   overflowed M7 at global route (run 013), and the router has no layer
   range for single nets.
-- The top's IR drop: 7.0% on VDD at the channel's top rail (removed in run
-  013) and 2.7% on VSS against 1.5% (run 012); away from that rail, run
-  012's drop map still reaches 2.86% at the lanes' supply terminals and
-  1.9% in the column and the strip, so the grid above M7 needed more metal:
-  since `062e934` M8 and M9 are a dense mesh (1.8 um straps at 8.1 and
-  8.0 um) fed at the tile's points every 40 um, not yet through sign-off.
-- The top's LVS and routing items of run 012 (the mirrored lanes misplaced
-  in the GDS, four rail shorts with the north lanes' obstructions): causes
-  fixed in run 013 (the stream's LEF paths, the channel's top row), not yet
-  judged.
+- The top's IR drop: 1.559% on VDD and 1.635% on VSS against 1.5% (run
+  015), at the lanes' supply terminals, whose current reaches their M6 pins
+  through the top's M7 straps (0.544 um at 10.8 um); wider or denser M7
+  straps over the lanes are the next change to try.
 - The top's rtl check: 160 registers of `u_row_stats.store` differ from
   the RTL while the final netlist equals the synthesized one; with the
   lane's array-keeping script the top overflowed at global route in that
   unit's region (run 013), so the script is not used there.
-- Flat timing across both levels: run on run 012's top at SS in functional
-  mode only (setup -110.76 ps, hold -40.50 ps, insertion 1,078 ps against
-  600 ps, flat skew 407 ps against 100 ps).
-- The lane's port registers lie up to 58.2 ps from the mean clock arrival
-  against 55.5 ps (run 012).
+- The top's record row: no top sign-off run has been made with `--record`.
+- Run 016 has not been through the full sign-off (drc, ir, lvs, routing,
+  power and the rest), nor through the own checks and flat timing; its
+  floorplan and grid are run 015's.
+- Flat timing across both levels on run 015: setup -244.09 ps at SS at the same stream gate enable, hold -137.64 ps at FF, clock insertion 1,158.5 ps at SS against 600 ps (AXI 936.3 ps against 700 ps), flat skew 478.3 ps against 100 ps.
+- The lane's port registers lie up to 59.4 ps from the mean clock arrival
+  against 55.5 ps (run 014).
 - The clock budgets at both levels: the lane's registers at 403 ps against
-  170 ps (run 012), and the top's flops at about 1.1 ns against 600 ps.
+  170 ps, and the top's flops at about 1.1 ns against 600 ps.
 - The lane is 97,759 logic cells against 78,000, and the top 48,151 against
   48,000.
-- `make signoff` from an empty build folder (run 014): the lane ran end to
-  end to its sign-off; the top was routed and in its ECO at this landing,
-  so the top's sign-off, the own checks on the top, flat timing and the
-  hand-off views were not reached in this run.
-- The split of wide clock gates (run 014's trial, -37.8 ps against -65.9 ps
-  at global route) is not in the flow: the copies' test-enable nets need
-  buffering (877.5 ps of slew).
+- `make handoff` has not run.
 
 Noticed and not changed:
+- Every ECO route of runs 015 and 016 needed three attempts, the first two
+  stopped on a pin without access point (DRT-1231) or an input port net
+  left in pieces (DRT-0206: `norm_out_data[56]`, `res_in_data[30]`), each
+  retry costing 10 to 20 minutes. The retry loop mends them; why port nets break was not traced.
+- The ECO reroutes the nets of every cell beside a changed one: 2,524
+  changed cells in run 015's fast-corner session meant 18,118 neighbours
+  and 30,571 nets (83 minutes).
+- The comment in `flow/eco.tcl` says "new cells" where the code moves new
+  and resized cells, as its log line says; editing it would run both
+  levels' ECO stages again.
 - The mask hash's last round cancels its own sum of words 0 and 3 in the
   fold, so 23 of its last stage's flip-flops reach no output (run 010). The
   reference model defines the hash this way, and the RTL matches it.
