@@ -29,7 +29,8 @@ SIGNOFF FAIL (run 015): LVS and routing are clean and its IR drop fell from 7.0%
 fails on DRC at the mirrored south row's sides, where the top's row-end tap
 cells meet the lanes' cells 12 nm off their rails, on slack (setup -129.6 ps
 at SS at the stream ports' clock gates, hold -137.6 ps at FF on a stream
-port's scan chain), slew at four leaf buffers, the port registers' clock
+port's scan chain), slew at four leaf buffers' inputs and four outputs in
+`u_feed`, the port registers' clock
 offset and clock-pin slew, IR, the rtl item of `u_row_stats.store`, the
 missing record row, and size. The slack, slew and clock items come mostly
 from the stream ports' clock gates and their long leaves: `ec13f97` splits those gates before the
@@ -37,13 +38,15 @@ tree, and its run (run 016, `runs/016_split_gates.rst`) reached -6.6 ps at
 global route against -65.9 ps; on its routed top, sign-off's timing checks
 alone (`--only slack,electrical,clocks`) leave setup -34.7 ps at SS at six
 endpoints, hold met everywhere, and four slew misses at SS (clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins). Each figure names the run record and
-the commit that made it.
+the commit that made it. CI (`.ci/run` on a clean clone with an empty HOME)
+passed on `0b76695` in 28 min 38 s; the commits after it change the README
+and run records only.
 
 ## Verdict by level
 
 | Level | Verdict | Failing items by class | Run, commit |
 |---|---|---|---|
-| `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 59.4 ps from the mean arrival against 55.5 ps (29 of 672). Passes: 27 checks, among them slack (setup +23.0 ps, hold +9.5 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (48.0 ps against 60 ps), rtl, equiv, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW) | run 014, `548ae40` |
+| `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 59.4 ps from the mean arrival against 55.5 ps (29 of 672). Passes: 27 checks, among them slack (setup +23.0 ps, hold +9.5 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (48.0 ps against 60 ps), rtl, equiv, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW); the lane's sign-off ran again in run 015 with the same result | runs 014 and 015, `548ae40` |
 | `lnu` | SIGNOFF FAIL | failed: drc (on 756 of 3,780 windows, 550 markers each of M1.W.1, M2.W.1, LIG.W.1, LIG.LISD.OV.1, 1,100 of V1.S.2, 17 of FIN.S.1, at the south row's west and east sides), record (no row in `runs/signoff.csv`), lvs and routing (only their pending rows, now removed: every measured item passed). Open: slack (setup -129.6 ps at SS, 3 endpoints at the stream ports' clock gates; hold -137.6 ps at FF, -120.7 ps at TT, -90.9 ps at SS in both modes on `u_res_port`'s scan chain); electrical (8 pins over 0.32 ns at SS, 4 at TT and FF); clocks (port registers up to 190.2 ps from the mean against 55.5 ps, clock-pin slew 118.1 ps against 60 ps at 5 pins); ir (1.559% VDD, 1.635% VSS against 1.5%); rtl (160 registers of `u_row_stats.store`); size (48,151 against 48,000); levels (the lane is OPEN). Passes: lock, placement, design, structure, grid, crossings, equiv, macros, bench, parasitics, corners, coverage, gatesim, power (701.65 mW), mutants, exceptions, constrained, sdc, goals. Own checks: reset 3 of 3, lane-bus latency 33 of 33, scan shift 10 of 10 chains, lane layout 5 of 5; failed: top layout 6 of 8 (channel 8.088 um, trunk on M4 and M5), flat timing (setup -244.09 ps at SS, insertion 1,158.5 ps, flat skew 478.3 ps). Run 016 (`ec13f97`, timing checks only): setup -34.7 ps at SS (6 endpoints), hold met, 4 slew misses at SS, clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins | run 015, `f6c4c25` (flow of `548ae40`) |
 
 `signoff/pending` lists every open item with its figure and cause.
