@@ -49,6 +49,37 @@ proc centre_leaf_drivers {min_distance} {
   puts "leaf clock drivers moved to their registers: $moved"
 }
 
+# Groups of clock sinks for a split: sinks is a list of {iterm x y} (um).
+# Where they spread over more than max_span (half perimeter of their box),
+# they are sorted along the box's longer side and cut into groups of equal
+# size, as many as the span holds max_span; the result lists each group's
+# members and centroid as {members x y ...}. It is empty for fewer than two
+# sinks or a span within max_span.
+proc sink_groups {sinks max_span} {
+  if {[llength $sinks] < 2} { return {} }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $max_span} { return {} }
+  set groups [expr {min([llength $sinks], int(ceil(($width + $height) / $max_span)))}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -real -index $axis $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set result {}
+  for {set group 0} {$group * $size < [llength $sinks]} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set cx 0.0
+    set cy 0.0
+    foreach sink $members {
+      set cx [expr {$cx + [lindex $sink 1] / [llength $members]}]
+      set cy [expr {$cy + [lindex $sink 2] / [llength $members]}]
+    }
+    lappend result $members $cx $cy
+  }
+  return $result
+}
+
 # Split each leaf whose registers spread over more than max_span (um, half
 # perimeter of their pins' box) into groups along the box's longer side,
 # each driven by a copy of the leaf buffer at the group's centroid and fed
@@ -83,26 +114,13 @@ proc split_wide_leaves {max_span} {
         incr other
       }
     }
-    if {$other || [llength $sinks] < 2} continue
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $max_span} continue
-    set groups [expr {min([llength $sinks], int(ceil(($width + $height) / $max_span)))}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sinks [lsort -real -index $axis $sinks]
-    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    if {$other} continue
+    set groups [sink_groups $sinks $max_span]
+    if {$groups eq {}} continue
     set master [$inst getMaster]
-    for {set group 0} {$group * $size < [llength $sinks]} {incr group} {
-      set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set cx 0.0
-      set cy 0.0
-      foreach sink $members {
-        set cx [expr {$cx + [lindex $sink 1] / [llength $members]}]
-        set cy [expr {$cy + [lindex $sink 2] / [llength $members]}]
-      }
-      if {$group == 0} {
+    set group 0
+    foreach {members cx cy} $groups {
+      if {[incr group] == 1} {
         set driver $inst
       } else {
         incr added
@@ -155,16 +173,8 @@ proc split_wide_gates {max_span} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    if {[llength $sinks] < 2} continue
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $max_span} continue
-    set groups [expr {min([llength $sinks], int(ceil(($width + $height) / $max_span)))}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sinks [lsort -real -index $axis $sinks]
-    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set groups [sink_groups $sinks $max_span]
+    if {$groups eq {}} continue
     set master [$inst getMaster]
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -172,20 +182,14 @@ proc split_wide_gates {max_span} {
       if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
       lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
     }
-    for {set group 0} {$group * $size < [llength $sinks]} {incr group} {
-      set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set cx 0.0
-      set cy 0.0
-      foreach sink $members {
-        set cx [expr {$cx + [lindex $sink 1] / [llength $members]}]
-        set cy [expr {$cy + [lindex $sink 2] / [llength $members]}]
-      }
-      if {$group == 0} {
+    set group 0
+    foreach {members cx cy} $groups {
+      if {[incr group] == 1} {
         set gate $inst
       } else {
         incr added
-        set gate [odb::dbInst_create $block $master [$inst getName]_split$group]
-        set net [odb::dbNet_create $block [$output getName]_split$group]
+        set gate [odb::dbInst_create $block $master [$inst getName]_split[expr {$group - 1}]]
+        set net [odb::dbNet_create $block [$output getName]_split[expr {$group - 1}]]
         $net setSigType CLOCK
         foreach {terminal input} $inputs { [$gate findITerm $terminal] connect $input }
         [$gate findITerm GCLK] connect $net
