@@ -39,8 +39,10 @@ global route against -65.9 ps; on its routed top, sign-off's timing checks
 alone (`--only slack,electrical,clocks`) leave setup -34.7 ps at SS at six
 endpoints, hold met everywhere, and four slew misses at SS (clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins). Each figure names the run record and
 the commit that made it. CI (`.ci/run` on a clean clone with an empty HOME)
-passed on `0b76695` in 28 min 38 s; the commits after it change the README
-and run records only.
+passed on `0b76695` in 28 min 38 s. After it, `1272353` merges the two clock
+split procedures' grouping into one (the top's tree stage gives the same
+netlist and placement but for two mirrored buffers) and the other commits
+change records and open items; see the last CI line below.
 
 ## Verdict by level
 
