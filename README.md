@@ -42,7 +42,8 @@ the commit that made it. CI (`.ci/run` on a clean clone with an empty HOME)
 passed on `0b76695` in 28 min 38 s. After it, `1272353` merges the two clock
 split procedures' grouping into one (the top's tree stage gives the same
 netlist and placement but for two mirrored buffers) and the other commits
-change records and open items; see the last CI line below.
+change records and open items. CI passed again on `fd980ad` in 31 min 21 s
+(exit 0); the commit after it adds this sentence only.
 
 ## Verdict by level
 
