@@ -71,11 +71,19 @@ proc eco_begin {} {
 proc eco_finish {} {
   uplevel #0 {
     # Find the new and resized cells and every net whose pins changed
+    # A cell that only took another Vt's twin keeps its place and wires:
+    # the kit's Vt flavours of a cell differ only in their implant layers
     set changed {}
     set dirty {}
+    set vt_swapped 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      set fresh [expr {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]}]
+      set master [[$inst getMaster] getName]
+      set fresh [expr {![dict exists $masters $name] || [dict get $masters $name] ne $master}]
+      if {$fresh && [dict exists $masters $name] && [regsub {_(L|R|SL)$} [dict get $masters $name] {}] eq [regsub {_(L|R|SL)$} $master {}]} {
+        set fresh 0
+        incr vt_swapped
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set key $name/[[$iterm getMTerm] getName]
@@ -94,7 +102,7 @@ proc eco_finish {} {
       if {[$block findInst $name] eq "NULL"} { incr removed }
     }
     if {$removed} { error "$removed cells were removed by the repair" }
-    puts "ECO: [dict size $changed] new or resized cells, [dict size $dirty] nets to reroute"
+    puts "ECO: [dict size $changed] new or resized cells, $vt_swapped swapped to another Vt in place, [dict size $dirty] nets to reroute"
 
     # Keep new cells off the die's edge. A hold buffer that the repair put at
     # its input port's pin, against the edge, left the port's net with no

@@ -15,6 +15,7 @@ set setup_margin 10
 set slew_margin 5
 set clock_slew_target 50
 set port_arrival_target 45
+set late_subtree_offset 35
 
 # Next size up of a buffer or clock gate in its own Vt, or nothing
 set size_ladders {
@@ -120,6 +121,62 @@ proc late_port_registers {registers target} {
   return $found
 }
 
+# Speed up the clock subtrees whose registers all come late. Every LVT
+# buffer or clock gate on the clock network whose registers are all more
+# than late_subtree_offset after the mean arrival at the slow corner takes
+# its SLVT twin, which has the same footprint and pins, so that no wire
+# changes. In run 017 the late port registers (131 of 672 over 55.5 ps, up to
+# 59.2 ps) sat below the port units' clock gates, whose subtrees add a gate
+# and two buffer levels to the path. Swapped on run 017's routed lane and
+# timed again with its sign-off parasitics at SS (run 018), the cells above
+# registers all later than 30 ps (234 cells) left the port registers within
+# 26.4 ps of the mean, and those above 40 ps (124 cells) within 41.2 ps.
+# The register arrivals are the sign-off SDC helper's (::clock_arrival),
+# from which the port budgets count.
+proc clock_input {inst} {
+  set pin [get_pins -quiet [get_full_name $inst]/CLK]
+  if {$pin eq {} || ![string match ICG* [get_property $inst ref_name]]} {
+    set pin [get_pins -quiet [get_full_name $inst]/A]
+  }
+  return $pin
+}
+
+proc speed_late_subtrees {offset} {
+  set mean [mean_clock_arrival clk slow]
+  # The earliest register below each clock cell, by walking up from every
+  # register's clock pin through buffers, inverters and clock gates
+  set earliest {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set late [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+    set current $pin
+    while {1} {
+      set net [get_nets -quiet -of_objects $current]
+      if {$net eq {}} break
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set inst [get_cells -of_objects $driver]
+      if {![regexp {^(BUF|INV|CKINV|ICG)} [get_property $inst ref_name]]} break
+      set name [get_full_name $inst]
+      if {![dict exists $earliest $name] || [dict get $earliest $name] > $late} {
+        dict set earliest $name $late
+      }
+      set current [clock_input $inst]
+      if {[llength $current] != 1} break
+    }
+  }
+  set swapped 0
+  dict for {name late} $earliest {
+    if {$late <= $offset} continue
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt]} continue
+    replace_cell $inst ${stem}SL
+    incr swapped
+  }
+  puts [format "clock cells above registers all over %.1f ps late, swapped to SLVT: %d of %d" \
+    $offset $swapped [dict size $earliest]]
+}
+
 # Load with the typical corner too, where the clock pins' slew is judged
 set corners {slow typical fast}
 read_libraries $corners
@@ -136,10 +193,13 @@ set pins [slow_clock_pins $clock_slew_target]
 puts "clock pins over $clock_slew_target ps at typical: [llength $pins]"
 puts "clock drivers upsized: [size_clock_drivers $pins]"
 
-# Report the port registers' clock arrival. Sizing the gated subtrees that
-# clock the late ones moved them later, so they are left to the tree.
+# The port registers' clock arrival before and after the late subtrees'
+# swap. Sizing the gated subtrees that clock the late ones moved them later
+# in an earlier trial, so they keep their sizes.
 set registers [port_registers]
 puts "port registers: [dict size $registers]"
+late_port_registers $registers $port_arrival_target
+speed_late_subtrees $late_subtree_offset
 late_port_registers $registers $port_arrival_target
 
 # Repair slew, setup and hold. Pin swaps, gate cloning and buffer removal
