@@ -9,7 +9,12 @@ detailed route and ECO); the top's flow ran its placement beside it and
 then ``make top-final`` on the new top flow. This machine ran the same
 stages 2.4 to 2.7 times slower than the one before (the lane's global
 route took 35.5 minutes against 13.2, its detailed route 72.4 against
-28.3).
+28.3). The top's detailed route was stopped at the first session's
+landing; in the next session ``make top-final NUM_CORES=6`` took it up from
+the global route's stamp and ran the detailed route, both ECOs, the
+abutment wires and the GDS. By then ``96bbe6c`` had changed ``flow/eco.tcl``
+(cells that only change Vt stay in place with their wires), so the top's
+ECOs ran with it.
 
 What changed in the top's flow, each from a run 015 or 016 item:
 
@@ -193,8 +198,31 @@ Top
        ``9ea06ae``: 217 pins, worst 92.1 ps)
      - 48.6
    * - detailed route
-     - running at the landing
-     -
+     - 36,083 violations after the first pass, 263 after the 16th; from
+       the 5th pass on all that were left lay at the die's west edge on
+       M3 and M4 (x under 1 um), between the west ports' wires and the
+       VSS via stacks of the M5 strap at x 0.3 um; 0 after the 21st pass
+       and the router's closing passes; 763.5 mm. Stopped at the first
+       landing and run again from global route in the next session
+     - 131.2
+   * - ECO, slow corner (flow of ``96bbe6c``)
+     - extracted: setup -111.4 ps and hold +4.7 ps at SS, 98 slew
+       misses; no clock driver over 300 ps; slew repair (11 resized, 52
+       buffers) took setup to -22.6 ps, the setup repair at a 40 ps
+       margin (47 resized, 1 buffer) to -4.6 ps (5 endpoints, the worst
+       ``u_outport/g_stream[0].u_gate/u_cell_split1/ENA``), 4 hold
+       buffers gave hold +10.3 ps. 81 new or resized cells, 12 swapped
+       to another Vt in place, 2,417 nets rerouted with the neighbours'.
+       Route: attempt 1 clean
+     - 52.6
+   * - ECO, fast corner
+     - extracted: hold -18.8 ps at FF, no slew or clock-net repair
+       needed; 1,049 hold buffers, hold +10.0 ps after; 1,207 new cells,
+       19,696 nets rerouted with the neighbours'. Route: attempt 1 clean
+     - 60.7
+   * - abutment wires and GDS
+     - 
+     - 0.5 and 0.9
 
 .. image:: pictures/top_groute_017.png
 
@@ -215,8 +243,76 @@ against 1,168.8 ps at the launching register, and an AND4x2 drives the
 enables of four copies (20.3 fF, 122 ps of slew). Read with a scratch
 ``report_checks`` on the global-route database.
 
-What this run shows so far
---------------------------
+.. image:: pictures/top_final_017.png
+
+*The top after both ECOs and the abutment wires (run 017), M2 to M5: the
+west column's logic and ports, the channel's routing, and the eight lanes
+as their abstracts.*
+
+Sign-off of the top
+-------------------
+
+In the second session, ``signoff run signoff/lnu.toml --only
+slack,clocks,electrical,parasitics,corners,power,ir,routing,lvs,placement,grid,macros,equiv,structure
+-j 8`` with an output folder of its own (39 minutes). drc was left out:
+its deck took 109 minutes on the top in run 015 on a faster machine, and
+would not have ended within the session here.
+
+::
+
+   SIGNOFF FAIL lnu (not signed off): 10 passed; failed: ir; open: slack, clocks, electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, crossings, frozen, antenna, drc, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 015
+     - This run
+   * - ir
+     - 1.559% (VDD), 1.635% (VSS) against 1.5%
+     - 1.28% (8.94 mV) and 1.42% (9.92 mV): within the limit; the check
+       failed only because nothing failed under its pending row any more,
+       which is removed
+   * - slack
+     - setup -129.6 ps at SS; hold -137.6 ps at FF
+     - setup -93.6 ps at SS, 7 of 27,564 endpoints (288 ps in all), from
+       ``u_rows/reduce_row[0]`` to ``u_broadcast/g_set[0].u_gate/
+       u_cell_split3/ENA``: the copy is clocked at 696.8 ps and the
+       launching register at 997.5 ps, and the enable crosses from the row
+       controller through two long nets (175 ps and 168 ps of slew).
+       +151.4 ps at TT, +224.2 ps at FF. Hold met at every corner in both
+       modes (+15.8 ps SS, +11.2 ps TT, +3.0 ps FF)
+   * - clocks
+     - port registers 190.2 ps from the mean at SS; clock-pin slew 118.1 ps
+       at TT
+     - clock-pin slew 34.8 ps at TT, no pin over 60 ps (run 016: 208.75 ps
+       at 327 pins); port registers 68.6 ps from the mean at SS against
+       55.5 ps (85 of 1,359, the worst ``u_sum_port/data[254]`` early, at
+       859.7 ps against 928.3 ps), 51.4 ps at TT and 42.3 ps at FF; the
+       AXI clock's within 6.0 ps
+   * - electrical
+     - 8 pins at SS, 4 at TT and FF over 0.32 ns
+     - 10 pins at SS (the worst ``u_feed/_2452_/Y`` at 0.345 ns), none at
+       TT, 11 at FF (scan-enable pins of ``u_row_stats.store`` registers,
+       up to 0.329 ns); no capacitance miss
+   * - power
+     - 701.65 mW
+     - 701.7 mW
+   * - routing, lvs
+     - pass
+     - pass; 766.8 mm, 931,815 vias, no router violation
+   * - passed as well
+     - 
+     - placement, structure, equiv, grid, macros, parasitics, corners
+
+The slow-corner ECO read -4.6 ps by its own timing after its repair. Its
+routed database, extracted for the fast-corner session and timed again at
+SS with a scratch script, read -94.7 ps on the same path, so the gap
+opened in the slow session's own estimate, not in the fast session's
+changes.
+
+What this run shows
+-------------------
 
 * The lane rebuilt from committed files on a new machine and signed off as
   in run 014: OPEN on size and on the port registers' clock offset only.
@@ -231,4 +327,9 @@ What this run shows so far
   found 327.
 * Setup at the global route (-31.9 ps) is 25 ps worse than run 016's, on
   the same kind of path: a gate copy clocked about 300 ps before the
-  registers that launch its enable.
+  registers that launch its enable. At sign-off it reads -93.6 ps, where
+  the slow-corner ECO's own timing read -4.6 ps.
+* The denser M7 over the lanes brings the top's IR drop within 1.5%
+  (1.28% and 1.42%), and the leaf split and centring past the dummy loads
+  leave no clock pin over 60 ps of slew at sign-off.
+* The gap beside the south row has not been read by a DRC run.

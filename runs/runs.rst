@@ -251,10 +251,30 @@ worst hold slack before any clock tree or hold repair.
    * - :doc:`017_south_gap`
      - ``9ea06ae``
      - top
-     - rows short of the south row's sides, M7 at 5.4 um over the lanes, dummy loads off the leaves: placement to global route; detailed route running at the landing
-     - -31.9 (global route, SS, after repair)
+     - rows short of the south row's sides, M7 at 5.4 um over the lanes, dummy loads off the leaves: placement to global route in one session; detailed route, both ECOs (flow of ``96bbe6c``) and GDS in the next; sign-off without drc and a few other checks
+     - -31.9 (global route, SS, after repair); -4.6 (slow ECO)
      - -70.5
-     - 
+     - +10.0 (fast ECO, FF)
      - 0
+     - 0 (router); deck not run
+     - 
+   * - :doc:`018_late_subtrees`
+     - ``96bbe6c``
+     - lane
+     - a copy of run 017's lane: ECO with the late subtrees' SLVT swap, views and sign-off (FAIL only on the pending row that it made stale; open: size)
+     - +21.4 (sign-off, SS)
+     - 
+     - +9.4 (sign-off, FF)
+     - 0
+     - 0 (88 of 440 windows)
+     - 15,204
+   * - :doc:`018_late_subtrees`
+     - ``0a69b75`` with the array-keeping script
+     - top
+     - synthesis, rtl check, placement and trial global route in a folder of their own
+     - 
+     - 
+     - 
+     - 319 (trial route; run 017's placement 37)
      - 
      - 

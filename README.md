@@ -10,44 +10,52 @@ hardened lane partitions (`lnu_lane`, ten SRAMs each) and a top level (`lnu`)
 that holds the stream ports, the row controller, the statistics reduction, the
 reciprocal root and the AXI4-Lite registers.
 
-![Top level at global route](runs/pictures/top_groute_017.png)
+![Top level after its ECOs](runs/pictures/top_final_017.png)
 
-*The top after global-route repair (run 017, flow of commit `9ea06ae`), cell
-outlines and M7: the logic in the west column, the channel and the east
-strip, and the M7 straps at 5.4 um over the eight lanes.*
+*The top after both ECOs and the abutment wires (run 017, flow of commit
+`9ea06ae`, ECOs of `96bbe6c`), M2 to M5: the west column's logic and ports,
+the channel's routing, and the eight lanes as their abstracts.*
 
 **Status: not signed off.** The RTL is frozen at commit `2d0cdc3`. The
-figures below come from runs 014 to 017, each named with its commit; the
-newest is run 017 (`runs/017_south_gap.rst`), which started from an empty
-build folder on a new machine. Its lane, built with the lane flow of
-`548ae40`, is SIGNOFF OPEN as in run 014, open only on size and on the
-port registers' offset from the mean clock arrival (59.2 ps against
-55.5 ps): setup +23.5 ps at SS, hold +8.9 ps at FF, IR drop 0.478%, DRC 0,
-LVS clean. The top's last sign-off is run 015's (flow of `548ae40`):
-SIGNOFF FAIL on DRC at the mirrored south row's sides, where the top's
-row-end tap cells met the lanes' cells 12 nm off their rails, on slack,
-slew, the port registers' clock offset and clock-pin slew, IR drop (1.56%
-and 1.64% against 1.5%), the rtl item of `u_row_stats.store`, the missing
-record row and size; LVS and routing pass. Run 016 (`ec13f97`, the wide
-clock gates split before the tree) left, by sign-off's timing checks
-alone, setup -34.7 ps at SS, hold met everywhere, four slew misses and
-327 clock pins over the 60 ps slew limit. Run 017's top (flow of
-`9ea06ae`) stops its rows 0.216 um short of the south row's sides, lays
-M7 at 5.4 um over the lanes, and keeps the tree builder's dummy loads from
-blocking the leaf split; it reached global route with no overflow, setup
--31.9 ps at SS after repair and no register clock pin over 60 ps at TT
-(global-route parasitics), and was in detailed route at this landing, so
-its DRC, IR drop and sign-off are not measured yet. CI (`.ci/run` on a
-clean clone with an empty HOME) passed on `fd980ad` in 31 min 21 s, and on `9ea06ae` on this slower machine
-in 61 min 56 s (exit 0); the commits after it change records, the README,
-the open items and the layout-picture script only.
+figures below come from runs 014 to 018, each named with its commit; the
+newest are run 017 (`runs/017_south_gap.rst`) and run 018
+(`runs/018_late_subtrees.rst`, trials in build folders of their own).
+
+- Lane: run 017 (lane flow of `548ae40`) is SIGNOFF OPEN, open on size and
+  on the port registers' offset from the mean clock arrival (59.2 ps
+  against 55.5 ps); setup +23.5 ps at SS, hold +8.9 ps at FF, IR drop
+  0.478%, DRC 0, LVS clean. `96bbe6c` swaps the clock cells above the late
+  clock subtrees to their SLVT twins in the lane's ECO. Run 018 ran that
+  ECO, the views and sign-off on a copy of run 017's lane: every measured
+  clocks item passed (port registers within 37.7 ps of the mean at SS),
+  setup +21.4 ps, hold +9.4 ps, DRC 0, and the run failed only on the
+  pending row that the fix made stale, now removed; it stayed open on size.
+  The main build folder's lane is still run 017's.
+- Top: run 017 (flow of `9ea06ae`, its ECOs with `96bbe6c`'s `eco.tcl`)
+  reached GDS: detailed route with no violation, both ECOs routed at the
+  first attempt. Sign-off ran 14 of its checks, the layout and timing
+  ones; drc, rtl, gatesim, crossings, the SDC checks and the function
+  checks did not run, since the DRC deck alone could not have ended within
+  the session on this machine: SIGNOFF FAIL
+  on ir only because its pending row was stale (1.28% on VDD and 1.42% on
+  VSS against 1.5%, run 015: 1.56% and 1.64%; the row is removed), and
+  open on slack (setup -93.6 ps at SS at 7 gate-copy enables, hold met
+  everywhere), clocks (clock-pin slew 34.8 ps at TT against 60 ps, run
+  016: 208.75 ps; port registers 68.6 ps from the mean at SS against
+  55.5 ps) and electrical (10 pins at SS, 11 at FF over 0.32 ns); LVS,
+  routing, equivalence, power and the rest of what ran passed. DRC at the
+  south row's sides is not measured.
+- CI (`.ci/run` on a clean clone with an empty HOME) ran on `f55072b` in
+  53 min 13 s and passed (every target of `make ci` ran, no step failed;
+  the exit status was not captured); the commits after it change records, the
+  README and the open items only.
 
 ## Verdict by level
 
 | Level | Verdict | Failing items by class | Run, commit |
 |---|---|---|---|
-| `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 59.2 ps from the mean arrival against 55.5 ps (131 of 672). Passes: 27 checks, among them slack (setup +23.5 ps, hold +8.9 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (47.8 ps against 60 ps), rtl, equiv, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW); runs 014 and 015 gave the same verdict | run 017, lane flow of `548ae40` |
-| `lnu` | SIGNOFF FAIL | failed: drc (on 756 of 3,780 windows, 550 markers each of M1.W.1, M2.W.1, LIG.W.1, LIG.LISD.OV.1, 1,100 of V1.S.2, 17 of FIN.S.1, at the south row's west and east sides), record (no row in `runs/signoff.csv`), lvs and routing (only their pending rows, now removed: every measured item passed). Open: slack (setup -129.6 ps at SS, 3 endpoints at the stream ports' clock gates; hold -137.6 ps at FF, -120.7 ps at TT, -90.9 ps at SS in both modes on `u_res_port`'s scan chain); electrical (8 pins over 0.32 ns at SS, 4 at TT and FF); clocks (port registers up to 190.2 ps from the mean against 55.5 ps, clock-pin slew 118.1 ps against 60 ps at 5 pins); ir (1.559% VDD, 1.635% VSS against 1.5%); rtl (160 registers of `u_row_stats.store`); size (48,151 against 48,000); levels (the lane is OPEN). Passes: lock, placement, design, structure, grid, crossings, equiv, macros, bench, parasitics, corners, coverage, gatesim, power (701.65 mW), mutants, exceptions, constrained, sdc, goals. Own checks: reset 3 of 3, lane-bus latency 33 of 33, scan shift 10 of 10 chains, lane layout 5 of 5; failed: top layout 6 of 8 (channel 8.088 um, trunk on M4 and M5), flat timing (setup -244.09 ps at SS, insertion 1,158.5 ps, flat skew 478.3 ps). Run 016 (`ec13f97`, timing checks only): setup -34.7 ps at SS (6 endpoints), hold met, 4 slew misses at SS, clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins | run 015, `f6c4c25` (flow of `548ae40`) |
+| `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 59.2 ps from the mean arrival against 55.5 ps (131 of 672). Passes: 27 checks, among them slack (setup +23.5 ps, hold +8.9 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (47.8 ps against 60 ps), rtl, equiv, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW); runs 014 and 015 gave the same verdict. Run 018 (lane ECO of `96bbe6c`, on a copy of run 017's lane): clocks pass every measured item (port registers 37.7 ps from the mean at SS, 32.9 ps at TT, 31.3 ps at FF; clock-pin slew 48.1 ps); SIGNOFF FAIL only on the pending row lnu_lane:clocks, which nothing failed under any more and which is removed; open: size; setup +21.4 ps, hold +9.4 ps, IR 0.478%, DRC 0 | run 017, lane flow of `548ae40`; run 018, `96bbe6c` |
+| `lnu` | SIGNOFF FAIL | failed: drc (on 756 of 3,780 windows, 550 markers each of M1.W.1, M2.W.1, LIG.W.1, LIG.LISD.OV.1, 1,100 of V1.S.2, 17 of FIN.S.1, at the south row's west and east sides), record (no row in `runs/signoff.csv`), lvs and routing (only their pending rows, now removed: every measured item passed). Open: slack (setup -129.6 ps at SS, 3 endpoints at the stream ports' clock gates; hold -137.6 ps at FF, -120.7 ps at TT, -90.9 ps at SS in both modes on `u_res_port`'s scan chain); electrical (8 pins over 0.32 ns at SS, 4 at TT and FF); clocks (port registers up to 190.2 ps from the mean against 55.5 ps, clock-pin slew 118.1 ps against 60 ps at 5 pins); ir (1.559% VDD, 1.635% VSS against 1.5%); rtl (160 registers of `u_row_stats.store`); size (48,151 against 48,000); levels (the lane is OPEN). Passes: lock, placement, design, structure, grid, crossings, equiv, macros, bench, parasitics, corners, coverage, gatesim, power (701.65 mW), mutants, exceptions, constrained, sdc, goals. Own checks: reset 3 of 3, lane-bus latency 33 of 33, scan shift 10 of 10 chains, lane layout 5 of 5; failed: top layout 6 of 8 (channel 8.088 um, trunk on M4 and M5), flat timing (setup -244.09 ps at SS, insertion 1,158.5 ps, flat skew 478.3 ps). Run 016 (`ec13f97`, timing checks only): setup -34.7 ps at SS (6 endpoints), hold met, 4 slew misses at SS, clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins. Run 017 (`9ea06ae`, ECOs of `96bbe6c`; sign-off of placement, structure, equiv, grid, macros, parasitics, electrical, power, slack, corners, ir, lvs, clocks and routing only): FAIL on ir only through its stale pending row (1.28% VDD, 1.42% VSS, now removed); open: slack (setup -93.6 ps at SS, 7 endpoints, hold met at every corner), clocks (port registers 68.6 ps from the mean at SS, 85 of 1,359; clock-pin slew 34.8 ps at TT, none over 60 ps), electrical (10 pins at SS, 11 at FF); passed: the other ten; drc and the rest not run | run 015, `f6c4c25` (flow of `548ae40`); run 017 |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -69,6 +77,7 @@ the open items and the layout-picture script only.
 | Top size | 48,000 logic cells (1.5 x 32,000) | 48,151 (52,873 cells) | synthesis of `2d0cdc3` |
 | Lane setup at SS, routed and extracted | met | +23.5 ps (sign-off; run 014: +23.0 ps) | run 017, `548ae40` |
 | Lane hold, routed and extracted | met | +8.9 ps at FF (sign-off; run 014: +9.5 ps) | run 017, `548ae40` |
+| Lane port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 59.2 ps at SS (131 of 672 over); run 018 trial with the lane ECO of `96bbe6c`: 37.7 ps at SS, 32.9 ps at TT, 31.3 ps at FF | runs 017 and 018 |
 | Lane detailed route | no violations | 0, 694.6 mm of wire; 0 after the ECO's first route attempt (run 014: third) | run 017, `548ae40` |
 | Lane LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | runs 014 and 017, `548ae40` |
 | Lane layout check | every item | 5 of 5 (utilization 50.0%, nothing above M6) | run 015 (lane of run 014, `548ae40`) |
@@ -92,13 +101,14 @@ the open items and the layout-picture script only.
 | Flat timing across both levels, every corner and mode | setup and hold met, budgets | run 015: setup -244.09 ps at SS, -14.05 ps at TT, +109.80 ps at FF; hold -90.88, -120.72, -137.64 ps (both modes) | run 015, `flow/flat_timing.sh` |
 | Top global route, run 016 (gates split) | no overflow, timing nearly met | overflow 0, 893.8 mm; setup -6.6 ps at SS after repair | run 016, `ec13f97` |
 | Top detailed route, runs 015 and 016 | no violations | 0 after the ECOs' third route attempts (780.5 mm in run 015); run 016: 0 after the last pass (35,748 after the first), 760.4 mm | runs 015, 016 |
-| Top setup and hold, sign-off | met | run 015: setup -129.6 ps at SS, hold -137.6 ps at FF; run 016: setup -34.7 ps at SS (6 endpoints), hold met at every corner and mode | run 015 `548ae40`, run 016 `ec13f97` |
+| Top setup and hold, sign-off | met | run 015: setup -129.6 ps at SS, hold -137.6 ps at FF; run 016: setup -34.7 ps at SS (6 endpoints), hold met at every corner and mode; run 017: setup -93.6 ps at SS (7 endpoints, gate-copy enables), hold met (+3.0 ps at FF) | run 015 `548ae40`, run 016 `ec13f97`, run 017 `9ea06ae` |
 | Top global route, run 017 (rows short of the south row, M7 at 5.4 um over the lanes) | no overflow, timing nearly met | overflow 0, 898.0 mm; setup -106.6 ps at SS before repair and -31.9 ps after | run 017, `9ea06ae` |
-| Top clock-pin slew at TT | 60 ps | run 016 sign-off: 208.75 ps at 327 pins; run 017: no register clock pin over 60 ps at the tree (placement estimates, worst 29.9 ps) or the global route (global-route parasitics, worst 34.6 ps), not yet read by sign-off | runs 016 and 017 |
-| Top IR drop | 1.5% share | 1.559% (VDD), 1.635% (VSS), at the lanes' supply terminals | run 015, `548ae40` |
-| Top power on the sustained workload | stated in the specification | 701.65 mW (each lane at 85.63 mW of its own run) | run 015, `548ae40` |
+| Top detailed route and ECOs, run 017 | no violations | 0 after 21 passes (36,083 after the first), 763.5 mm; both ECO routes clean at the first attempt; 766.8 mm at sign-off | run 017, `9ea06ae`, ECOs of `96bbe6c` |
+| Top clock-pin slew at TT | 60 ps | run 016 sign-off: 208.75 ps at 327 pins; run 017 sign-off: 34.8 ps, no pin over (tree and global route: worst 29.9 and 34.6 ps) | runs 016 and 017 |
+| Top IR drop | 1.5% share | run 017: 1.28% (VDD, 8.94 mV), 1.42% (VSS, 9.92 mV); run 015: 1.559% and 1.635%, at the lanes' supply terminals | run 017, `22e3136` grid |
+| Top power on the sustained workload | stated in the specification | 701.7 mW in run 017 (701.65 mW in run 015; each lane at 85.64 mW of its own run) | runs 015 and 017 |
 | Top DRC | no violation | 3 of 9 items on 756 of 3,780 windows: markers at the mirrored south row's sides only | run 015, `548ae40` |
-| Top LVS | clean | passes (metal traced to the cells' and lanes' pins) | run 015, `548ae40` |
+| Top LVS | clean | passes (metal traced to the cells' and lanes' pins) | runs 015 and 017 |
 
 ## What is closed and what is open
 
@@ -152,7 +162,13 @@ Closed:
   keeps its rows and rails 0.216 um from the south row's sides, its grid
   lays M7 at 5.4 um over the lanes, and its tree no longer leaves leaves
   wide behind the tree builder's dummy loads, with global route at no
-  overflow.
+  overflow. In its second session the top reached GDS, and sign-off read
+  its IR drop within 1.5% (1.28% and 1.42%) and its clock-pin slew at
+  34.8 ps, no pin over 60 ps.
+- Run 018: the lane ECO of `96bbe6c` brings the lane's port registers
+  within 37.7 ps of the mean arrival (55.5 ps allowed), by sign-off on a
+  copy of run 017's lane; the ECOs keep cells that only change Vt in
+  place, with their wires.
 - Run 012: the lane's IR drop and clock-pin slew; the top's detailed route
   without violations, its ECO stage and abutment wires, and its
   equivalence (lane scan inputs held at 0 in the functional comparison),
@@ -168,8 +184,9 @@ Open:
   narrows the channel to 7.56 um (8.1 um planned) or grows the die past its
   area goal; a gap between the top's rows and rails and the south row's
   sides is the other way. Run 017 (`22e3136`) takes the second: the 1,604
-  rows beside those sides and their rails stop 0.216 um short of them. Its
-  top was in detailed route at this landing, so no DRC run has read it.
+  rows beside those sides and their rails stop 0.216 um short of them. Run
+  017's top reached GDS, but its sign-off left drc out (the deck would not
+  have ended within the session), so no DRC run has read the gap.
 - The top's timing: run 015 setup -129.6 ps at SS and hold -137.6 ps at
   FF; run 016 (`ec13f97`, the wide clock gates split) setup -34.7 ps at SS
   at six enables of the broadcast unit's gate copies and hold met, by
@@ -178,41 +195,63 @@ Open:
   corner, so a miss can appear after it; a second ECO round on the
   extracted result is the next step. `9331012` raises the slow-corner
   ECO's setup margin from 10 to 40 ps to cover the first. Run 017's global
-  route left -31.9 ps at SS after repair, on the same kind of gate-copy
-  enable.
+  route left -31.9 ps at SS after repair, and its sign-off -93.6 ps at SS
+  (7 endpoints) from `u_rows/reduce_row[0]` to the enable of
+  `u_broadcast/g_set[0]`'s third gate copy, clocked 300.7 ps before the
+  launching register; hold met everywhere. The slow-corner ECO read
+  -4.6 ps by its own timing, and its routed result, extracted, -94.7 ps on
+  the same path, before the fast-corner ECO ran. A second slow-corner round
+  on the final database (run 018, scratch) read +4.2 ps after its repair by
+  its own timing; that round is not in the flow and its result was not
+  extracted again.
 - The top's slew (run 016: 4 pins in `u_feed` at SS, up to 0.355 ns) and
   clocks (run 015: port registers up to 190.2 ps from the mean, clock-pin
-  slew 118.1 ps at TT; run 016: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins, the worst `u_outport/g_slot[6].res_half[9]` on a leaf of 8 registers spanning 215 um under a gate copy, a leaf that the 40 um leaf split did not catch; not traced further). Run 017 traced it on a trial tree: the tree builder's dummy loads kept those leaves from being split and their buffers from being moved to their registers (`54c1787`, `9ea06ae` mend both); its tree and global route have no register clock pin over 60 ps at TT, not yet read by sign-off.
+  slew 118.1 ps at TT; run 017's sign-off: clock-pin slew 34.8 ps at TT, none over 60 ps, electrical 10 pins at SS and 11 at FF over 0.32 ns, and port registers up to 68.6 ps from the mean at SS against 55.5 ps (85 of 1,359, the worst `u_sum_port/data[254]` early), within it at TT and FF; run 016: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins, the worst `u_outport/g_slot[6].res_half[9]` on a leaf of 8 registers spanning 215 um under a gate copy, a leaf that the 40 um leaf split did not catch; not traced further). Run 017 traced it on a trial tree: the tree builder's dummy loads kept those leaves from being split and their buffers from being moved to their registers (`54c1787`, `9ea06ae` mend both); its tree and global route have no register clock pin over 60 ps at TT, not yet read by sign-off.
 - The top's clock trunk is routed on M4 and M5, not on M6 and M7 as
   planned: keeping every clock net that drives no register to M6 and M7
   overflowed M7 at global route (run 013), and the router has no layer
   range for single nets.
-- The top's IR drop: 1.559% on VDD and 1.635% on VSS against 1.5% (run
-  015), at the lanes' supply terminals, whose current reaches their M6 pins
-  through the top's M7 straps (0.544 um at 10.8 um). Run 017 (`22e3136`)
-  lays them at 5.4 um over the lanes, which doubles the M6-M7 and M7-M8
-  cuts there; not yet measured.
 - The top's rtl check: 160 registers of `u_row_stats.store` differ from
   the RTL while the final netlist equals the synthesized one; with the
   lane's array-keeping script the top overflowed at global route in that
-  unit's region (run 013), so the script is not used there.
+  unit's region (run 013), so the script is not used there. Run 018: with
+  that script the rtl check passes on the top's synthesized netlist, but a
+  trial global route reads 319 overflows in the row statistics unit's
+  region against 37 without it, and padding the unit's cells does not
+  help; a `[[retimed]]` entry for the array instead left 42 random-run
+  differences in `u_core_config.u_derive`, not traced.
 - The top's record row: no top sign-off run has been made with `--record`.
 - Run 016 has not been through the full sign-off (drc, ir, lvs, routing,
   power and the rest), nor through the own checks and flat timing; its
-  floorplan and grid are run 015's. Run 017's top stopped in detailed
-  route at this landing: its ECOs, GDS, sign-off, own checks and flat
-  timing have not run.
+  floorplan and grid are run 015's. Run 017's top reached GDS; its
+  sign-off left out drc, rtl, gatesim, crossings, the SDC checks and the
+  function checks, and its own checks and flat timing have not run.
 - Flat timing across both levels on run 015: setup -244.09 ps at SS at the same stream gate enable, hold -137.64 ps at FF, clock insertion 1,158.5 ps at SS against 600 ps (AXI 936.3 ps against 700 ps), flat skew 478.3 ps against 100 ps.
-- The lane's port registers lie up to 59.2 ps from the mean clock arrival
-  against 55.5 ps (run 017; 131 of 672 over, against 29 in run 014 on the
-  same worst register).
+- The main build folder's lane is run 017's (port registers 59.2 ps from
+  the mean against 55.5 ps). The lane ECO of `96bbe6c` mends that in run
+  018's copy; the next `make` reruns the lane from its ECO and the top from
+  its tree, since the lane's views change.
 - The clock budgets at both levels: the lane's registers at 403 ps against
-  170 ps, and the top's flops at about 1.1 ns against 600 ps.
+  170 ps (401.7 ps with 116.6 ps of skew in run 018's trial), and the top's
+  flops at about 1.1 ns against 600 ps.
 - The lane is 97,759 logic cells against 78,000, and the top 48,151 against
   48,000.
 - `make handoff` has not run.
 
 Noticed and not changed:
+- Run 017's top detailed route left its last violations (263 after the
+  16th pass) at the die's west edge on M3 and M4, between the west ports'
+  wires and the VSS via stacks that join the M5 strap at x 0.3 um to the
+  rails; the router cleared them by its 21st pass. Moving that strap off
+  the edge would rebuild the top from its grid.
+- The slow-corner ECO's own timing of the top read 90 ps better than its
+  extracted result on the same path (-4.6 against -94.7 ps), where run
+  016's read 36 ps better. Not traced beyond that.
+- At FF, sign-off reads 11 scan-enable pins of `u_row_stats.store`
+  registers over 0.32 ns of slew, where TT reads none; not traced.
+- The lane ECO of run 018 needed three route attempts (DRT-1231 on 9
+  pins, then 13 nets left unrouted), 108 minutes beside the top's detailed
+  route; run 017's lane ECO routed at the first.
 - Two comments written in this run's flow are wrong, and editing them would
   run the top again from its grid or its tree: `flow/top_pdn.tcl` says
   half of the lanes' M7 straps fall on the core grid's, while pdngen drops
