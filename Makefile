@@ -222,19 +222,26 @@ top-detail-route: top-global-route
 
 # Timing ECO on the routed top against the routed lane's views, one corner a
 # session: slew, setup and hold at the slow corner, then slew and hold at the
-# fast one
+# fast one, then the slow corner again on the extracted result of both. The
+# first slow session times the nets that it changes without wires: in run
+# 017 it read -4.6 ps of setup after its repair where its routed result,
+# extracted, read -94.7 ps. A second slow session on run 017's final
+# database changed 14 cells (7 of them Vt swaps in place) and, routed and
+# extracted again, read +3.4 ps of setup at SS and +2.9 ps of hold at FF
+# (run 018, with flow/top_eco.tcl as it stands)
 TOP_ECO := $(TOP_SETTINGS) flow/lnu/backend.tcl flow/repair.tcl flow/eco.tcl $(TOP_SDC) $(LANE_VIEWS)
 TOP_ECO_ENV := $(TOP_ENV) LANE_ABSTRACT=$(LANE)/views
 .PHONY: top-eco
 top-eco: top-detail-route lane-views
 	$(call stage_at,8,eco-slow,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/11_route.odb,$(TOP)/12_eco_slow.odb,flow/top_eco.tcl,$(TOP_ECO))
 	$(call stage_at,8,eco-fast,$(TOP_ECO_ENV) CORNER=fast,$(TOP)/12_eco_slow.odb,$(TOP)/12_eco.odb,flow/top_eco.tcl,$(TOP_ECO))
+	$(call stage_at,8,eco-slow-again,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/12_eco.odb,$(TOP)/12_eco_again.odb,flow/top_eco.tcl,$(TOP_ECO))
 
 # A short wire across each pair of abutted lane pins, whose nets the router
 # leaves without one, so that they carry extracted parasitics
 .PHONY: top-abutment
 top-abutment: top-eco
-	$(call stage,abutment,$(TOP_ECO_ENV),$(TOP)/12_eco.odb,$(TOP)/13_abutment.odb,flow/abutment_wires.tcl,$(TOP_SETTINGS))
+	$(call stage,abutment,$(TOP_ECO_ENV),$(TOP)/12_eco_again.odb,$(TOP)/13_abutment.odb,flow/abutment_wires.tcl,$(TOP_SETTINGS))
 
 # The GDS takes the routed lane's layout
 top-final: top-abutment lane-final

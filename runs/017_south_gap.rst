@@ -311,6 +311,14 @@ SS with a scratch script, read -94.7 ps on the same path, so the gap
 opened in the slow session's own estimate, not in the fast session's
 changes.
 
+Own checks: the layout check on the top's final database passed 6 of 8
+items and failed the same two as run 015 (the middle channel 8.088 um
+against 8.1 um, the trunk on M4 and M5); SLVT is 20.9% of 74,250 cells,
+the rows 33.6% and the column 44.4% full. ``make scan-check`` was stopped
+by a 30-minute time-out of this session's own while Verilator built the
+top (1,580 s), before any shift; flat timing and the other own checks did
+not run.
+
 What this run shows
 -------------------
 

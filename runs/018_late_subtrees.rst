@@ -177,3 +177,39 @@ So the array-keeping script mends the rtl item at the top, but its netlist
 crowds the row statistics unit's region some nine times as much at a trial
 route, and padding its cells does not help. Neither change went into the
 flow; the pending row lnu:rtl carries these figures.
+
+A second slow-corner ECO round on the top
+-----------------------------------------
+
+Run 017's sign-off read setup -93.6 ps at SS where its slow-corner ECO had
+read -4.6 ps by its own timing, and the ECO's routed result, extracted and
+timed with a scratch script, read -94.7 ps on the same path. So
+``flow/top_eco.tcl`` was run once more at the slow corner, unchanged, on
+run 017's final database (``12_eco.odb``, after the fast-corner ECO), in a
+folder of its own at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - ECO, slow corner again
+     - extracted: setup -93.6 ps and hold +15.8 ps at SS; no slew or
+       clock-net repair needed; setup repair +4.2 ps by its own timing;
+       no hold repair needed. 14 new or resized cells and 7 swapped to
+       another Vt in place, 32 nets to reroute. Route: attempt 1 clean
+   * - extracted again, scratch ``report_checks``
+     - setup +3.4 ps at SS (the worst ``u_outport/g_stream[0].u_gate/
+       u_cell_split1/ENA``), TNS 0, hold +15.8 ps at SS; at FF setup
+       +217.7 ps and hold +2.9 ps, with the test mode on and the scan
+       enable free as well
+   * - abutment wires
+     - 4,008 abutted nets given a wire
+   * - sign-off's slack, electrical and clocks on that database
+     - running at this commit
+
+``make top-eco`` now runs this third session (``eco-slow-again``) after the
+fast-corner one, and the abutment wires take its result. A clock repeater
+that the second slow session adds would take a name that the first one
+may have used (``eco_clock_slow_repeater_N``) and stop the stage; neither
+session of run 017 added one.

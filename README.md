@@ -201,9 +201,11 @@ Open:
   launching register; hold met everywhere. The slow-corner ECO read
   -4.6 ps by its own timing, and its routed result, extracted, -94.7 ps on
   the same path, before the fast-corner ECO ran. A second slow-corner round
-  on the final database (run 018, scratch) read +4.2 ps after its repair by
-  its own timing; that round is not in the flow and its result was not
-  extracted again.
+  on the final database (run 018, in a folder of its own) changed 14 cells
+  and, routed and extracted again, read +3.4 ps at SS and hold +2.9 ps at
+  FF by a scratch timing script; `make top-eco` runs that round after the
+  fast-corner one from this commit on, and no top built with it has been
+  through sign-off.
 - The top's slew (run 016: 4 pins in `u_feed` at SS, up to 0.355 ns) and
   clocks (run 015: port registers up to 190.2 ps from the mean, clock-pin
   slew 118.1 ps at TT; run 017's sign-off: clock-pin slew 34.8 ps at TT, none over 60 ps, electrical 10 pins at SS and 11 at FF over 0.32 ns, and port registers up to 68.6 ps from the mean at SS against 55.5 ps (85 of 1,359, the worst `u_sum_port/data[254]` early), within it at TT and FF; run 016: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins, the worst `u_outport/g_slot[6].res_half[9]` on a leaf of 8 registers spanning 215 um under a gate copy, a leaf that the 40 um leaf split did not catch; not traced further). Run 017 traced it on a trial tree: the tree builder's dummy loads kept those leaves from being split and their buffers from being moved to their registers (`54c1787`, `9ea06ae` mend both); its tree and global route have no register clock pin over 60 ps at TT, not yet read by sign-off.
@@ -247,6 +249,12 @@ Noticed and not changed:
 - The slow-corner ECO's own timing of the top read 90 ps better than its
   extracted result on the same path (-4.6 against -94.7 ps), where run
   016's read 36 ps better. Not traced beyond that.
+- `make scan-check` on run 017's final databases was stopped by its
+  30-minute time-out while Verilator built the top (1,580 s), so the scan
+  shift of run 017 has not run; run 015's passed 10 of 10 chains. The top
+  layout check on run 017's final database passed 6 of 8 items, failing
+  the same two as run 015 (channel 8.088 um, trunk on M4 and M5); SLVT is
+  20.9% of 74,250 cells.
 - At FF, sign-off reads 11 scan-enable pins of `u_row_stats.store`
   registers over 0.32 ns of slew, where TT reads none; not traced.
 - The lane ECO of run 018 needed three route attempts (DRT-1231 on 9
