@@ -57,7 +57,7 @@ place, with its wires, instead of rerouting it and its neighbours.
 
 The lane's ECO and sign-off were then run on a copy of run 017's lane build
 folder with that flow (``make lane-views NUM_CORES=6``; the copy's
-``flow/lane_eco.tcl`` differed from ``96bbe6c`` in two comments only):
+``flow/lane_eco.tcl`` differed from the committed one in comments only):
 
 .. list-table::
    :header-rows: 1
