@@ -206,7 +206,14 @@ folder of its own at eight threads:
    * - abutment wires
      - 4,008 abutted nets given a wire
    * - sign-off's slack, electrical and clocks on that database
-     - running at this commit
+     - ``signoff run --only slack,electrical,clocks -j 8`` with a scratch
+       copy of ``signoff/lnu.toml`` pointing at it (so without the pending
+       rows): slack passed 30 of 30 items, setup +13.5 ps at SS, +151.0 ps
+       at TT, +223.2 ps at FF, hold +15.8 ps, +11.5 ps and +2.9 ps
+       (shift: +15.8, +8.3 and +2.9 ps); electrical 2 pins over 0.32 ns at
+       SS (``u_feed``, up to 0.332 ns) and 11 at FF (the scan-enable pins
+       of ``u_row_stats.store`` registers); clocks had not ended at the
+       landing
 
 ``make top-eco`` now runs this third session (``eco-slow-again``) after the
 fast-corner one, and the abutment wires take its result. A clock repeater

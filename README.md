@@ -203,9 +203,10 @@ Open:
   the same path, before the fast-corner ECO ran. A second slow-corner round
   on the final database (run 018, in a folder of its own) changed 14 cells
   and, routed and extracted again, read +3.4 ps at SS and hold +2.9 ps at
-  FF by a scratch timing script; `make top-eco` runs that round after the
-  fast-corner one from this commit on, and no top built with it has been
-  through sign-off.
+  FF by a scratch timing script, and sign-off's slack check on that
+  database passed all 30 items (setup +13.5 ps at SS, hold +2.9 ps at FF);
+  `make top-eco` runs that round after the fast-corner one since
+  `4a67686`, and no top built by make with it has been through sign-off.
 - The top's slew (run 016: 4 pins in `u_feed` at SS, up to 0.355 ns) and
   clocks (run 015: port registers up to 190.2 ps from the mean, clock-pin
   slew 118.1 ps at TT; run 017's sign-off: clock-pin slew 34.8 ps at TT, none over 60 ps, electrical 10 pins at SS and 11 at FF over 0.32 ns, and port registers up to 68.6 ps from the mean at SS against 55.5 ps (85 of 1,359, the worst `u_sum_port/data[254]` early), within it at TT and FF; run 016: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins, the worst `u_outport/g_slot[6].res_half[9]` on a leaf of 8 registers spanning 215 um under a gate copy, a leaf that the 40 um leaf split did not catch; not traced further). Run 017 traced it on a trial tree: the tree builder's dummy loads kept those leaves from being split and their buffers from being moved to their registers (`54c1787`, `9ea06ae` mend both); its tree and global route have no register clock pin over 60 ps at TT, not yet read by sign-off.
