@@ -212,8 +212,9 @@ folder of its own at eight threads:
        at TT, +223.2 ps at FF, hold +15.8 ps, +11.5 ps and +2.9 ps
        (shift: +15.8, +8.3 and +2.9 ps); electrical 2 pins over 0.32 ns at
        SS (``u_feed``, up to 0.332 ns) and 11 at FF (the scan-enable pins
-       of ``u_row_stats.store`` registers); clocks had not ended at the
-       landing
+       of ``u_row_stats.store`` registers); clocks 12 of 13 items, the
+       port registers 68.6 ps from the mean at SS (85 of 1,359), as in
+       run 017's sign-off
 
 ``make top-eco`` now runs this third session (``eco-slow-again``) after the
 fast-corner one, and the abutment wires take its result. A clock repeater

@@ -45,10 +45,10 @@ newest are run 017 (`runs/017_south_gap.rst`) and run 018
   55.5 ps) and electrical (10 pins at SS, 11 at FF over 0.32 ns); LVS,
   routing, equivalence, power and the rest of what ran passed. DRC at the
   south row's sides is not measured.
-- CI (`.ci/run` on a clean clone with an empty HOME) ran on `f55072b` in
-  53 min 13 s and passed (every target of `make ci` ran, no step failed;
-  the exit status was not captured); the commits after it change records, the
-  README and the open items only.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `f55072b`
+  in 53 min 13 s, and on `4a67686` (the Makefile's third top ECO stage) in
+  62 min 33 s with exit status 0; the commits after it change a comment in
+  `flow/lane_eco.tcl`, records, the README and the open items only.
 
 ## Verdict by level
 
