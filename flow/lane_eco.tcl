@@ -125,9 +125,9 @@ proc late_port_registers {registers target} {
 # RVT buffer, inverter or clock gate on the clock network whose registers
 # are all more than late_subtree_offset after the mean arrival at the slow
 # corner takes its SLVT twin, which has the same footprint and pins, so that
-# no wire changes. In run 017 the late port registers (131 of 672 over 55.5 ps, up to
-# 59.2 ps) sat below the port units' clock gates, whose subtrees add a gate
-# and two buffer levels to the path. Swapped on run 017's routed lane and
+# no wire changes. In run 017 the late port registers (131 of 672 over
+# 55.5 ps, up to 59.2 ps) sat below the port units' clock gates, whose
+# subtrees add a gate and two buffer levels to the path. Swapped on run 017's routed lane and
 # timed again with its sign-off parasitics at SS (run 018), the cells above
 # registers all later than 30 ps (234 cells) left the port registers within
 # 26.4 ps of the mean, and those above 40 ps (124 cells) within 41.2 ps.

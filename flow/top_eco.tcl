@@ -91,12 +91,13 @@ proc pin_xy {pin} {
 
 # A BUFx12 at x, y (um) between a driver and its loads, made in the database
 # (insert_buffer stops with EST-0104 on annotated parasitics). Its name
-# carries the session's corner, since each session may add repeaters.
+# carries the session's output name, since each session may add repeaters
+# and two of them run at the slow corner.
 proc add_repeater {driver loads x y number} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set input [[sta::sta_to_db_pin $driver] getNet]
-  set stem eco_clock_${::corner}
+  set stem eco_clock_[file tail $::eco_stem]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${stem}_repeater_$number]
   if {$inst eq "NULL"} { error "${stem}_repeater_$number exists already" }
   set net [odb::dbNet_create $block ${stem}_net_$number]
