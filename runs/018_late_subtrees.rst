@@ -124,6 +124,11 @@ which has no locked limits beside it.
      - 85.6 mW
      - 85.7 mW
 
+.. image:: pictures/lane_eco_018.png
+
+*The trial lane after its ECO (run 018), cell outlines, M5 and M6: the ten
+SRAMs along the north edge and the rows below them.*
+
 The record check passed against ``runs/signoff.csv``'s lane row (17 of 17
 items). The main build folder's lane is still run 017's: the next
 ``make`` runs its ECO, views and sign-off again, and the top from its
@@ -218,6 +223,7 @@ folder of its own at eight threads:
 
 ``make top-eco`` now runs this third session (``eco-slow-again``) after the
 fast-corner one, and the abutment wires take its result. A clock repeater
-that the second slow session adds would take a name that the first one
-may have used (``eco_clock_slow_repeater_N``) and stop the stage; neither
-session of run 017 added one.
+that the second slow session added would have taken a name that the first
+one may have used (``eco_clock_slow_repeater_N``) and stopped the stage
+(neither session of run 017 added one); ``c14a1ec`` names the repeaters
+after each session's output instead.
