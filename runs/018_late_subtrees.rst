@@ -126,7 +126,7 @@ which has no locked limits beside it.
 
 .. image:: pictures/lane_eco_018.png
 
-*The trial lane after its ECO (run 018), cell outlines, M5 and M6: the ten
+*The trial lane after its ECO (run 018), cell outlines, M5 and M6: the
 SRAMs along the north edge and the rows below them.*
 
 The record check passed against ``runs/signoff.csv``'s lane row (17 of 17
