@@ -228,12 +228,15 @@ top-detail-route: top-global-route
 # extracted, read -94.7 ps. A second slow session on run 017's final
 # database changed 14 cells (7 of them Vt swaps in place) and, routed and
 # extracted again, read +3.4 ps of setup at SS and +2.9 ps of hold at FF
-# (run 018, with flow/top_eco.tcl as it stands)
+# (run 018, with flow/top_eco.tcl of 4a67686). The first session also
+# swaps the clock cells above the early port registers to RVT
+# (flow/top_eco_first.tcl), which only it does, so that the fast session
+# repairs the hold misses that this makes at FF.
 TOP_ECO := $(TOP_SETTINGS) flow/lnu/backend.tcl flow/repair.tcl flow/eco.tcl $(TOP_SDC) $(LANE_VIEWS)
 TOP_ECO_ENV := $(TOP_ENV) LANE_ABSTRACT=$(LANE)/views
 .PHONY: top-eco
 top-eco: top-detail-route lane-views
-	$(call stage_at,8,eco-slow,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/11_route.odb,$(TOP)/12_eco_slow.odb,flow/top_eco.tcl,$(TOP_ECO))
+	$(call stage_at,8,eco-slow,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/11_route.odb,$(TOP)/12_eco_slow.odb,flow/top_eco_first.tcl,$(TOP_ECO) flow/top_eco.tcl)
 	$(call stage_at,8,eco-fast,$(TOP_ECO_ENV) CORNER=fast,$(TOP)/12_eco_slow.odb,$(TOP)/12_eco.odb,flow/top_eco.tcl,$(TOP_ECO))
 	$(call stage_at,8,eco-slow-again,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/12_eco.odb,$(TOP)/12_eco_again.odb,flow/top_eco.tcl,$(TOP_ECO))
 

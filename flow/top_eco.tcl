@@ -1,8 +1,10 @@
 # Top ECO on the routed database, with one corner loaded (CORNER), since
 # the AXI clock is divided from the core clock: with several corners in one
 # session its latency mixes them, and the repair would mend hold misses that
-# one corner alone does not show (flow/hold.tcl). The slow session repairs
-# slew, setup and hold; the fast session repairs slew and hold.
+# one corner alone does not show (flow/hold.tcl). The slow sessions repair
+# slew, setup and hold, and the first of them (flow/top_eco_first.tcl) also
+# slows the early port registers' clock subtrees; the fast session repairs
+# slew and hold.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] repair.tcl]
@@ -156,9 +158,149 @@ proc repair_clock_slew {limit} {
   puts "clock drivers with a sink over $limit ps after the repair: [llength [slow_clock_drivers $limit]]"
 }
 
+# The port registers' clock arrival at the slow corner, against 55.5 ps (5%
+# of the period) from the mean arrival of the core clock's registers. In run
+# 017 85 of 1,359 port registers came up to 68.6 ps early, all below the
+# port units' split clock gates (u_act_port/u_gate/u_cell_split3 and its
+# kind), whose subtrees are shallower than the column's. Every LVT buffer,
+# inverter or clock gate whose registers all arrive more than
+# early_subtree_offset before the mean takes its RVT twin, which has the
+# same footprint and pins, so that no wire changes. Swapped on run 018's
+# second-ECO database and timed with its extraction at SS (run 019, a
+# scratch script), the 333 cells above subtrees all earlier than 30 ps,
+# the AXI divider's 19 kept, left the port registers within 39.4 ps of the
+# mean (0 over 55.5 ps; the mean from 928.3 to 934.7 ps), setup at +3.3 ps
+# and hold at -5.7 ps at three scan inputs, which the hold repair below
+# then takes up. The register arrivals are the sign-off SDC helper's
+# (::clock_arrival), from which the port budgets count.
+set early_subtree_offset 30
+set port_arrival_target 55.5
+
+proc port_registers {} {
+  set registers {}
+  set pins [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]]
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return $registers
+}
+
+# Offsets from the mean arrival of the core clock's registers at the loaded
+# corner, in ps, by register clock pin
+proc clock_offsets {} {
+  set mean [mean_clock_arrival clk $::corner]
+  set offsets {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set offsets $pin [expr {[sta::time_sta_ui [dict get $corners $::corner]] - $mean}]
+  }
+  return [list $mean $offsets]
+}
+
+proc report_port_registers {registers target} {
+  lassign [clock_offsets] mean offsets
+  set early 0
+  set late 0
+  set worst 0
+  dict for {pin off} $offsets {
+    if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} continue
+    set worst [expr {max($worst, abs($off))}]
+    if {$off < -$target} { incr early }
+    if {$off > $target} { incr late }
+  }
+  puts [format "port registers: %d early and %d late by more than %.1f ps, worst %.1f ps from the mean of %.1f ps" \
+    $early $late $target $worst $mean]
+}
+
+proc clock_input {inst} {
+  set pin [get_pins -quiet [get_full_name $inst]/CLK]
+  if {$pin eq {} || ![string match ICG* [get_property $inst ref_name]]} {
+    set pin [get_pins -quiet [get_full_name $inst]/A]
+  }
+  return $pin
+}
+
+# Clock cells above a register that a generated clock comes from (the AXI
+# clock's divider), which the plan puts on an early tap: slowing them would
+# move the whole AXI clock domain later
+proc clock_source_cells {} {
+  set cells {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+      foreach start [get_fanin -to $source -startpoints_only -flat] {
+        if {[get_property $start is_port]} continue
+        set current [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
+        while {[llength $current] == 1} {
+          set net [get_nets -quiet -of_objects $current]
+          if {$net eq {}} break
+          set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+          if {[llength $driver] != 1} break
+          set inst [get_cells -of_objects $driver]
+          if {![regexp {^(BUF|INV|CKINV|ICG)} [get_property $inst ref_name]]} break
+          dict set cells [get_full_name $inst] 1
+          set current [clock_input $inst]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc slow_early_subtrees {offset} {
+  lassign [clock_offsets] mean offsets
+  set kept [clock_source_cells]
+  # The latest register below each clock cell, by walking up from every
+  # register's clock pin through buffers, inverters and clock gates
+  set latest {}
+  dict for {pin off} $offsets {
+    set current $pin
+    while {1} {
+      set net [get_nets -quiet -of_objects $current]
+      if {$net eq {}} break
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set inst [get_cells -of_objects $driver]
+      if {![regexp {^(BUF|INV|CKINV|ICG)} [get_property $inst ref_name]]} break
+      set name [get_full_name $inst]
+      if {![dict exists $latest $name] || [dict get $latest $name] < $off} {
+        dict set latest $name $off
+      }
+      set current [clock_input $inst]
+      if {[llength $current] != 1} break
+    }
+  }
+  set swapped 0
+  dict for {name off} $latest {
+    if {$off >= -$offset || [dict exists $kept $name]} continue
+    set inst [get_cells $name]
+    if {![regexp {^(.*_ASAP7_75t_)L$} [get_property $inst ref_name] -> stem]} continue
+    replace_cell $inst ${stem}R
+    incr swapped
+  }
+  puts [format "clock cells above registers all over %.1f ps early, swapped to RVT: %d of %d (%d above a clock's source kept)" \
+    $offset $swapped [dict size $latest] [dict size $kept]]
+  # OpenSTA's incremental update keeps a generated clock's source latency
+  # from before a clock cell changes: in run 019's trial of this swap with
+  # the divider's cells swapped too, the AXI clock's source latency stayed
+  # at 760.1 ps until every delay was invalidated, and then read 808.5 ps;
+  # the hold repair had by then missed a hold violation of 14.3 ps into
+  # u_axi_regs, which a full timing of the same database then showed
+  sta::delays_invalid
+}
+
 eco_extract
 eco_begin
 repair_clock_slew $clock_slew_limit
+sta::delays_invalid
+if {[info exists swap_early_subtrees] && $swap_early_subtrees} {
+  if {$corner ne "slow"} { error "the early subtrees' swap is timed at the slow corner" }
+  set registers [port_registers]
+  report_port_registers $registers $port_arrival_target
+  slow_early_subtrees $early_subtree_offset
+  report_port_registers $registers $port_arrival_target
+}
 
 # Slew first, on the extracted wires. Pin swaps, gate cloning and buffer
 # removal are left out of the timing repair, because they rewire nets
