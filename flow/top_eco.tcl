@@ -158,6 +158,161 @@ proc repair_clock_slew {limit} {
   puts "clock drivers with a sink over $limit ps after the repair: [llength [slow_clock_drivers $limit]]"
 }
 
+# Signal nets whose slew misses on the extracted wires, which
+# repair_design does not see: it times the nets that it would change without
+# wires (EST-0027), and in run 017 the fast session's repair_design changed
+# nothing while sign-off then read 11 pins over 0.32 ns at FF and 10 at SS.
+# Two kinds: a driver too weak for its net (u_feed's AO21x1 onto the lanes'
+# channel inputs, 0.332 ns at its output at SS), and long nets whose driver
+# switches fast while the far pins see the wire's own delay (the scan enable's
+# BUFx24 onto 69 scan-enable pins in u_row_stats, 21.7 ps at the driver and
+# 0.329 ns at the pins at FF after the last route; 0.293 ns before it). The
+# limit here is tighter than the kit's 320 ps, since the reroute after the
+# ECO adds to both kinds. A driver too weak is sized up a step in its own Vt
+# (registers and the lanes aside); a net whose driver is fast gets a buffer
+# at the centroid of its slow pins (half way to a single one), which then
+# drives them. In run 019's trials on run 018's second-ECO database (no
+# routing), the slow session found 73 pins over 300 ps, sized up 7 drivers
+# and buffered 7 nets, and left 12 over 300 ps by its own timing: pins
+# behind u_feed's AO21x2 cells, which have no stronger twin. At FF (a limit
+# of 290 ps) all 63 pins were of the second kind, on nine nets, and none
+# was left. That timing gives the new nets no wires, and the nets that lose
+# pins keep their old extracted wires until the next extraction.
+set signal_slew_limit 300
+
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  # Lift the design's limit again above any slew, so that the kit's own
+  # limits stand alone as before (the SDC sets none; the lanes' views have
+  # none either)
+  set_max_transition 1e9 [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne {}} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# Drive strength from an ASAP7 cell name: x1, x2, xp5 (0.5), x1p5, x4f
+proc drive_strength {master} {
+  if {![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7_75t_} $master -> point whole - fraction]} { return {} }
+  if {$point eq "p"} { return [expr "0.$whole"] }
+  if {$fraction ne {}} { return [expr "$whole.$fraction"] }
+  return $whole
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> stem vt]} { return {} }
+  set own [drive_strength $master]
+  set best {}
+  set best_strength {}
+  foreach cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${stem}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name]} continue
+    if {[string match *x1p* $name] || [string match *xp* $name]} continue
+    set strength [drive_strength $name]
+    if {$strength eq {} || $strength <= $own} continue
+    if {$best eq {} || $strength < $best_strength} {
+      set best $name
+      set best_strength $strength
+    }
+  }
+  return $best
+}
+
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq {}} { return {} }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+proc add_load_buffer {driver loads master number} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input [[sta::sta_to_db_pin $driver] getNet]
+  set stem eco_slew_[file tail $::eco_stem]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${stem}_buffer_$number]
+  if {$inst eq "NULL"} { error "${stem}_buffer_$number exists already" }
+  set net [odb::dbNet_create $block ${stem}_net_$number]
+  set sx 0.0
+  set sy 0.0
+  foreach pin $loads {
+    lassign [pin_xy $pin] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  set x [expr {$sx / [llength $loads]}]
+  set y [expr {$sy / [llength $loads]}]
+  # A single far pin gets its buffer half way, which halves the wire on
+  # each side of it
+  if {[llength $loads] == 1} {
+    lassign [pin_xy $driver] dx dy
+    set x [expr {($x + $dx) / 2}]
+    set y [expr {($y + $dy) / 2}]
+  }
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc repair_signal_slew {limit} {
+  set violators [slew_violators $limit]
+  puts "signal pins over $limit ps on the extracted wires: [llength $violators]"
+  set sized {}
+  set far {}
+  foreach pin $violators {
+    if {[get_property $pin is_port]} continue
+    set driver [expr {[get_property $pin direction] eq "output" ? $pin : [net_driver $pin]}]
+    if {[llength $driver] != 1 || [get_property $driver is_port]} continue
+    if {[get_property $driver clocks] ne {}} continue
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    # The lanes' outputs and the registers stay as they are, the latter so
+    # that no clock pin's load changes
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    if {[get_pins -quiet $name/CLK] ne {}} continue
+    if {[pin_slew $driver] > $limit / 2.0} {
+      dict set sized $name 1
+    } elseif {$pin ne $driver} {
+      dict lappend far [get_full_name $driver] $pin
+    }
+  }
+  set steps 0
+  foreach name [dict keys $sized] {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    set stronger [stronger_master $master]
+    if {$stronger eq {}} {
+      puts "  $name $master: no stronger cell in its Vt"
+      continue
+    }
+    replace_cell $inst $stronger
+    incr steps
+    puts "  $name: $master -> $stronger"
+  }
+  set buffers 0
+  dict for {driver loads} $far {
+    set driver [get_pins $driver]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {![regexp {^BUF} $master]} { set master BUFx12f_ASAP7_75t_R }
+    incr buffers
+    add_load_buffer $driver $loads $master $buffers
+    puts "  [get_full_name $driver]: $master for [llength $loads] far pins"
+  }
+  sta::delays_invalid
+  puts "signal drivers sized up: $steps; buffers for far pins: $buffers"
+  puts "signal pins over $limit ps after the repair: [llength [slew_violators $limit]]"
+}
+
 # The port registers' clock arrival at the slow corner, against 55.5 ps (5%
 # of the period) from the mean arrival of the core clock's registers. In run
 # 017 85 of 1,359 port registers came up to 68.6 ps early, all below the
@@ -306,6 +461,7 @@ if {[info exists swap_early_subtrees] && $swap_early_subtrees} {
 # removal are left out of the timing repair, because they rewire nets
 # without a changed cell on them.
 repair_design -slew_margin $slew_margin -verbose
+repair_signal_slew $signal_slew_limit
 report_corners "after slew repair"
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
