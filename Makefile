@@ -89,9 +89,9 @@ lane-timing: lane-place
 	$(call stage,timing-shift,$(LANE_ENV) MODE=shift,$(LANE)/8_place.odb,$(LANE)/reports/timing.shift.txt,flow/report_timing.tcl,$(LANE_SETTINGS) constraints/lnu_lane.shift.sdc)
 
 lane-abstract: lane-place
-	$(call stage,abstract-slow,$(LANE_ENV) CORNER=slow,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_slow.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
-	$(call stage,abstract-typical,$(LANE_ENV) CORNER=typical,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_typical.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
-	$(call stage,abstract-fast,$(LANE_ENV) CORNER=fast,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_fast.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+	$(call stage,abstract-slow,$(LANE_ENV) CORNER=slow,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_slow.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
+	$(call stage,abstract-typical,$(LANE_ENV) CORNER=typical,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_typical.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
+	$(call stage,abstract-fast,$(LANE_ENV) CORNER=fast,$(LANE)/8_place.odb,$(LANE)/abstract/lnu_lane_fast.lib,flow/lane_abstract.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
 
 lane-check: lane-place
 	$(CHECK) --level lnu_lane --database $(LANE)/8_place.odb
@@ -106,9 +106,9 @@ lane-cts: lane-place
 # Views of the lane with its clock tree, from which the top's tree can
 # start before the lane is routed
 lane-cts-views: lane-cts
-	$(call stage,cts-views-slow,$(LANE_ENV) CORNER=slow,$(LANE)/9_cts.odb,$(LANE)/views_cts/lnu_lane_slow.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC))
-	$(call stage,cts-views-typical,$(LANE_ENV) CORNER=typical,$(LANE)/9_cts.odb,$(LANE)/views_cts/lnu_lane_typical.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC))
-	$(call stage,cts-views-fast,$(LANE_ENV) CORNER=fast,$(LANE)/9_cts.odb,$(LANE)/views_cts/lnu_lane_fast.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+	$(call stage,cts-views-slow,$(LANE_ENV) CORNER=slow,$(LANE)/9_cts.odb,$(LANE)/views_cts/lnu_lane_slow.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
+	$(call stage,cts-views-typical,$(LANE_ENV) CORNER=typical,$(LANE)/9_cts.odb,$(LANE)/views_cts/lnu_lane_typical.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
+	$(call stage,cts-views-fast,$(LANE_ENV) CORNER=fast,$(LANE)/9_cts.odb,$(LANE)/views_cts/lnu_lane_fast.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
 
 lane-global-route: lane-cts
 	$(call stage,global-route,$(LANE_ENV),$(LANE)/9_cts.odb,$(LANE)/10_global_route.odb,flow/global_route.tcl,$(LANE_BACKEND))
@@ -130,9 +130,9 @@ lane-final: lane-eco
 	cmp -s $(LANE)/12_eco.odb $(LANE)/final.odb || cp $(LANE)/12_eco.odb $(LANE)/final.odb
 
 lane-views: lane-final
-	$(call stage,views-slow,$(LANE_ENV) CORNER=slow,$(LANE)/final.odb,$(LANE)/views/lnu_lane_slow.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC))
-	$(call stage,views-typical,$(LANE_ENV) CORNER=typical,$(LANE)/final.odb,$(LANE)/views/lnu_lane_typical.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC))
-	$(call stage,views-fast,$(LANE_ENV) CORNER=fast,$(LANE)/final.odb,$(LANE)/views/lnu_lane_fast.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC))
+	$(call stage,views-slow,$(LANE_ENV) CORNER=slow,$(LANE)/final.odb,$(LANE)/views/lnu_lane_slow.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
+	$(call stage,views-typical,$(LANE_ENV) CORNER=typical,$(LANE)/final.odb,$(LANE)/views/lnu_lane_typical.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
+	$(call stage,views-fast,$(LANE_ENV) CORNER=fast,$(LANE)/final.odb,$(LANE)/views/lnu_lane_fast.lib,flow/lane_views.tcl,$(LANE_SETTINGS) $(LANE_SDC) flow/view_limits.tcl)
 
 lane: lane-timing lane-abstract lane-check
 

@@ -49,6 +49,8 @@ append kept [string range $text $start end]
 set handle [open $model w]
 puts -nonewline $handle $kept
 close $handle
+source [file join [file dirname [info script]] view_limits.tcl]
+limit_view_inputs $model
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract/lnu_lane.lef

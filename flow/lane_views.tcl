@@ -47,6 +47,8 @@ if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
 # its tree against it. The source latency of the lane's own clock is none.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lnu_lane_$corner -cell_name lnu_lane $views/lnu_lane_$corner.lib
+source [file join [file dirname [info script]] view_limits.tcl]
+limit_view_inputs $views/lnu_lane_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/lnu_lane.lef
