@@ -389,8 +389,14 @@ if {[llength $dangling]} {
   error "[llength $dangling] clock buffers drive nothing: [lrange $dangling 0 9]"
 }
 
-# Give the trunk nets a double-width, double-spacing rule
-create_ndr -name clock_trunk -width [list $trunk_rule_layers *2] -spacing [list $trunk_rule_layers *2]
+# Give the trunk nets a wide, double-spacing rule. The width is the
+# narrowest wide one of M6's and M7's width tables (0.16 um, five times the
+# minimum): the kit's deck bars even multiples of the minimum width
+# (M6.W.3, M7.W.3), and run 017's double width left two M6.W.3 markers at
+# a 0.144 um M6 jog of clknet_divider_delay6 (x 32.3 um, y 224.6 um)
+set trunk_rule_width 0.16
+create_ndr -name clock_trunk -width [list $trunk_rule_layers $trunk_rule_width] \
+  -spacing [list $trunk_rule_layers *2]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
