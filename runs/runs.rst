@@ -278,3 +278,33 @@ worst hold slack before any clock tree or hold repair.
      - 319 (trial route; run 017's placement 37)
      - 
      - 
+   * - :doc:`019_port_skew_eco`
+     - ``96bbe6c`` (lane flow)
+     - lane
+     - ECO, GDS and views in the main build folder, byte for byte run 018's trial lane (its sign-off stands for it; not run again); scan shift 2 of 2 chains
+     - +21.4 (run 018's sign-off, SS)
+     - 
+     - +9.4 (run 018's sign-off, FF)
+     - 0
+     - 0 (run 018, 88 of 440 windows)
+     - 
+   * - :doc:`019_port_skew_eco`
+     - run 017's top (``9ea06ae``, ECOs of ``96bbe6c``)
+     - top
+     - DRC of run 017's final layout in a folder of its own; scan shift 8 of 8 chains with run 019's lane
+     - 
+     - 
+     - 
+     - 
+     - 2 (M6.W.3 at one trunk jog; 756 of 3,780 windows)
+     - 
+   * - :doc:`019_port_skew_eco`
+     - ``e6370eb``
+     - top
+     - from the floorplan (lane views with input limits) and the tree (trunk rule at 0.16 um on M6 and M7); see the README for how far it got
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -17,9 +17,11 @@ reciprocal root and the AXI4-Lite registers.
 the channel's routing, and the eight lanes as their abstracts.*
 
 **Status: not signed off.** The RTL is frozen at commit `2d0cdc3`. The
-figures below come from runs 014 to 018, each named with its commit; the
-newest are run 017 (`runs/017_south_gap.rst`) and run 018
-(`runs/018_late_subtrees.rst`, trials in build folders of their own).
+figures below come from runs 014 to 019, each named with its commit; the
+newest are run 017 (`runs/017_south_gap.rst`), run 018
+(`runs/018_late_subtrees.rst`, trials in build folders of their own) and
+run 019 (`runs/019_port_skew_eco.rst`: the top's DRC, the lane rebuilt,
+and the top's flow changed from its floorplan on).
 
 - Lane: run 017 (lane flow of `548ae40`) is SIGNOFF OPEN, open on size and
   on the port registers' offset from the mean clock arrival (59.2 ps
@@ -30,7 +32,10 @@ newest are run 017 (`runs/017_south_gap.rst`) and run 018
   clocks item passed (port registers within 37.7 ps of the mean at SS),
   setup +21.4 ps, hold +9.4 ps, DRC 0, and the run failed only on the
   pending row that the fix made stale, now removed; it stayed open on size.
-  The main build folder's lane is still run 017's.
+  Run 019 rebuilt the lane in the main build folder with that flow: its
+  database, netlist, DEF and views are byte for byte run 018's trial lane,
+  so that sign-off stands for it (not run again); its scan chains pass the
+  shift simulation (2 of 2).
 - Top: run 017 (flow of `9ea06ae`, its ECOs with `96bbe6c`'s `eco.tcl`)
   reached GDS: detailed route with no violation, both ECOs routed at the
   first attempt. Sign-off ran 14 of its checks, the layout and timing
@@ -43,19 +48,36 @@ newest are run 017 (`runs/017_south_gap.rst`) and run 018
   everywhere), clocks (clock-pin slew 34.8 ps at TT against 60 ps, run
   016: 208.75 ps; port registers 68.6 ps from the mean at SS against
   55.5 ps) and electrical (10 pins at SS, 11 at FF over 0.32 ns); LVS,
-  routing, equivalence, power and the rest of what ran passed. DRC at the
-  south row's sides is not measured.
+  routing, equivalence, power and the rest of what ran passed. Run 019 ran
+  the DRC on run 017's final layout (756 of 3,780 windows, 199 minutes):
+  the south row's sides are clean, and 2 markers of M6.W.3 remain at one
+  0.144 um M6 jog of a clock trunk net drawn 64 nm wide by the trunk's
+  double-width rule (`e6370eb` sets that rule to 0.16 um on M6 and M7).
+  Its scan shift passes 8 of 8 chains with run 019's lane.
+- Top, run 019 (flow of `e6370eb`, from the floorplan): the lane's views
+  now carry the kit's 320 ps transition limit on every input
+  (`95a5d47`), since run 018's top reached 29 lane inputs over it at SS
+  (`scan_en` of every lane up to 1,198 ps), which neither level's
+  sign-off judged; the top's tree-stage database has none over it. The
+  first slow-corner ECO session now slows the early port registers'
+  clock subtrees (`eb8ab43`; 68.6 ps to 39.4 ps from the mean at SS in a
+  trial without routing) and all ECO sessions repair slew on the
+  extracted wires (`3d78a7d`). At the time of writing it had passed its tree stage (37 trunk nets under
+  the new rule) and was in hold repair; the next session takes it up from
+  its last finished stage.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `f55072b`
-  in 53 min 13 s, and on `4a67686` (the Makefile's third top ECO stage) in
-  62 min 33 s with exit status 0; the commits after it change a comment in
-  `flow/lane_eco.tcl`, records, the README and the open items only.
+  in 53 min 13 s, on `4a67686` in 62 min 33 s and on `c14a1ec` in
+  65 min 52 s, each with exit status 0. A CI run on `e6370eb` was running when this was written; the commits
+  after `c14a1ec` change the top's ECO, tree and the lane's views, none of
+  which `make ci` reads but for the lane's abstract, which its early check
+  uses.
 
 ## Verdict by level
 
 | Level | Verdict | Failing items by class | Run, commit |
 |---|---|---|---|
 | `lnu_lane` | SIGNOFF OPEN | open: size 97,759 cells against 78,000; clocks: port registers up to 59.2 ps from the mean arrival against 55.5 ps (131 of 672). Passes: 27 checks, among them slack (setup +23.5 ps, hold +8.9 ps), electrical, ir (0.478% against 0.5%), clock-pin slew (47.8 ps against 60 ps), rtl, equiv, drc (88 of 440 windows), lvs, gatesim, mutants, power (85.6 mW); runs 014 and 015 gave the same verdict. Run 018 (lane ECO of `96bbe6c`, on a copy of run 017's lane): clocks pass every measured item (port registers 37.7 ps from the mean at SS, 32.9 ps at TT, 31.3 ps at FF; clock-pin slew 48.1 ps); SIGNOFF FAIL only on the pending row lnu_lane:clocks, which nothing failed under any more and which is removed; open: size; setup +21.4 ps, hold +9.4 ps, IR 0.478%, DRC 0 | run 017, lane flow of `548ae40`; run 018, `96bbe6c` |
-| `lnu` | SIGNOFF FAIL | failed: drc (on 756 of 3,780 windows, 550 markers each of M1.W.1, M2.W.1, LIG.W.1, LIG.LISD.OV.1, 1,100 of V1.S.2, 17 of FIN.S.1, at the south row's west and east sides), record (no row in `runs/signoff.csv`), lvs and routing (only their pending rows, now removed: every measured item passed). Open: slack (setup -129.6 ps at SS, 3 endpoints at the stream ports' clock gates; hold -137.6 ps at FF, -120.7 ps at TT, -90.9 ps at SS in both modes on `u_res_port`'s scan chain); electrical (8 pins over 0.32 ns at SS, 4 at TT and FF); clocks (port registers up to 190.2 ps from the mean against 55.5 ps, clock-pin slew 118.1 ps against 60 ps at 5 pins); ir (1.559% VDD, 1.635% VSS against 1.5%); rtl (160 registers of `u_row_stats.store`); size (48,151 against 48,000); levels (the lane is OPEN). Passes: lock, placement, design, structure, grid, crossings, equiv, macros, bench, parasitics, corners, coverage, gatesim, power (701.65 mW), mutants, exceptions, constrained, sdc, goals. Own checks: reset 3 of 3, lane-bus latency 33 of 33, scan shift 10 of 10 chains, lane layout 5 of 5; failed: top layout 6 of 8 (channel 8.088 um, trunk on M4 and M5), flat timing (setup -244.09 ps at SS, insertion 1,158.5 ps, flat skew 478.3 ps). Run 016 (`ec13f97`, timing checks only): setup -34.7 ps at SS (6 endpoints), hold met, 4 slew misses at SS, clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins. Run 017 (`9ea06ae`, ECOs of `96bbe6c`; sign-off of placement, structure, equiv, grid, macros, parasitics, electrical, power, slack, corners, ir, lvs, clocks and routing only): FAIL on ir only through its stale pending row (1.28% VDD, 1.42% VSS, now removed); open: slack (setup -93.6 ps at SS, 7 endpoints, hold met at every corner), clocks (port registers 68.6 ps from the mean at SS, 85 of 1,359; clock-pin slew 34.8 ps at TT, none over 60 ps), electrical (10 pins at SS, 11 at FF); passed: the other ten; drc and the rest not run | run 015, `f6c4c25` (flow of `548ae40`); run 017 |
+| `lnu` | SIGNOFF FAIL | failed: drc (on 756 of 3,780 windows, 550 markers each of M1.W.1, M2.W.1, LIG.W.1, LIG.LISD.OV.1, 1,100 of V1.S.2, 17 of FIN.S.1, at the south row's west and east sides), record (no row in `runs/signoff.csv`), lvs and routing (only their pending rows, now removed: every measured item passed). Open: slack (setup -129.6 ps at SS, 3 endpoints at the stream ports' clock gates; hold -137.6 ps at FF, -120.7 ps at TT, -90.9 ps at SS in both modes on `u_res_port`'s scan chain); electrical (8 pins over 0.32 ns at SS, 4 at TT and FF); clocks (port registers up to 190.2 ps from the mean against 55.5 ps, clock-pin slew 118.1 ps against 60 ps at 5 pins); ir (1.559% VDD, 1.635% VSS against 1.5%); rtl (160 registers of `u_row_stats.store`); size (48,151 against 48,000); levels (the lane is OPEN). Passes: lock, placement, design, structure, grid, crossings, equiv, macros, bench, parasitics, corners, coverage, gatesim, power (701.65 mW), mutants, exceptions, constrained, sdc, goals. Own checks: reset 3 of 3, lane-bus latency 33 of 33, scan shift 10 of 10 chains, lane layout 5 of 5; failed: top layout 6 of 8 (channel 8.088 um, trunk on M4 and M5), flat timing (setup -244.09 ps at SS, insertion 1,158.5 ps, flat skew 478.3 ps). Run 016 (`ec13f97`, timing checks only): setup -34.7 ps at SS (6 endpoints), hold met, 4 slew misses at SS, clocks: port registers within 55.5 ps of the mean at every corner; clock-pin slew up to 208.75 ps at TT against 60 ps at 327 of 11,797 pins. Run 017 (`9ea06ae`, ECOs of `96bbe6c`; sign-off of placement, structure, equiv, grid, macros, parasitics, electrical, power, slack, corners, ir, lvs, clocks and routing only): FAIL on ir only through its stale pending row (1.28% VDD, 1.42% VSS, now removed); open: slack (setup -93.6 ps at SS, 7 endpoints, hold met at every corner), clocks (port registers 68.6 ps from the mean at SS, 85 of 1,359; clock-pin slew 34.8 ps at TT, none over 60 ps), electrical (10 pins at SS, 11 at FF); passed: the other ten; drc and the rest not run. Run 019, drc alone on run 017's layout (756 of 3,780 windows): FAIL on 2 markers of M6.W.3 at one trunk jog; the south row's sides clean | run 015, `f6c4c25` (flow of `548ae40`); run 017; run 019 |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -77,7 +99,9 @@ newest are run 017 (`runs/017_south_gap.rst`) and run 018
 | Top size | 48,000 logic cells (1.5 x 32,000) | 48,151 (52,873 cells) | synthesis of `2d0cdc3` |
 | Lane setup at SS, routed and extracted | met | +23.5 ps (sign-off; run 014: +23.0 ps) | run 017, `548ae40` |
 | Lane hold, routed and extracted | met | +8.9 ps at FF (sign-off; run 014: +9.5 ps) | run 017, `548ae40` |
-| Lane port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 59.2 ps at SS (131 of 672 over); run 018 trial with the lane ECO of `96bbe6c`: 37.7 ps at SS, 32.9 ps at TT, 31.3 ps at FF | runs 017 and 018 |
+| Lane port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 59.2 ps at SS (131 of 672 over); run 018 trial with the lane ECO of `96bbe6c`: 37.7 ps at SS, 32.9 ps at TT, 31.3 ps at FF (run 019's main-build lane is byte for byte that lane) | runs 017 and 018 |
+| Top port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 68.6 ps at SS (85 of 1,359 over), 51.4 ps at TT, 42.3 ps at FF; trial of `eb8ab43`'s swap on run 018's second-ECO database, no routing: 39.4 ps at SS | run 017; run 019 trial |
+| Slew at the lanes' inputs | 320 ps (the kit's) | run 018's second-ECO top: 29 over at SS, up to 1,198 ps (`u_lane7/scan_en`); run 019's tree-stage database: none over | run 019, scratch timing |
 | Lane detailed route | no violations | 0, 694.6 mm of wire; 0 after the ECO's first route attempt (run 014: third) | run 017, `548ae40` |
 | Lane LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | runs 014 and 017, `548ae40` |
 | Lane layout check | every item | 5 of 5 (utilization 50.0%, nothing above M6) | run 015 (lane of run 014, `548ae40`) |
@@ -97,7 +121,7 @@ newest are run 017 (`runs/017_south_gap.rst`) and run 018
 | Top global-route overflow, run 013 | none | 0 (1,794 with clock nets kept to M6 and M7; 451 with the array-keeping synthesis) | run 013, `cd556b4` |
 | Top global route, run 014 | no overflow, timing nearly met | overflow 0, 904.8 mm; setup -65.9 ps at SS after repair | run 014, `548ae40` |
 | Top detailed route, run 014 | no violations | 0 after 22 passes (36,703 after the first), 773.5 mm of wire | run 014, `548ae40` |
-| Top scan shift | every chain | 8 of 8 chains on the routed top | run 015, `tests/scan` |
+| Top scan shift | every chain | 8 of 8 chains on the routed top (run 015); 8 of 8 on run 017's routed top with run 019's routed lane, whose own 2 chains pass too | runs 015 and 019, `tests/scan` |
 | Flat timing across both levels, every corner and mode | setup and hold met, budgets | run 015: setup -244.09 ps at SS, -14.05 ps at TT, +109.80 ps at FF; hold -90.88, -120.72, -137.64 ps (both modes) | run 015, `flow/flat_timing.sh` |
 | Top global route, run 016 (gates split) | no overflow, timing nearly met | overflow 0, 893.8 mm; setup -6.6 ps at SS after repair | run 016, `ec13f97` |
 | Top detailed route, runs 015 and 016 | no violations | 0 after the ECOs' third route attempts (780.5 mm in run 015); run 016: 0 after the last pass (35,748 after the first), 760.4 mm | runs 015, 016 |
@@ -107,7 +131,7 @@ newest are run 017 (`runs/017_south_gap.rst`) and run 018
 | Top clock-pin slew at TT | 60 ps | run 016 sign-off: 208.75 ps at 327 pins; run 017 sign-off: 34.8 ps, no pin over (tree and global route: worst 29.9 and 34.6 ps) | runs 016 and 017 |
 | Top IR drop | 1.5% share | run 017: 1.28% (VDD, 8.94 mV), 1.42% (VSS, 9.92 mV); run 015: 1.559% and 1.635%, at the lanes' supply terminals | run 017, `22e3136` grid |
 | Top power on the sustained workload | stated in the specification | 701.7 mW in run 017 (701.65 mW in run 015; each lane at 85.64 mW of its own run) | runs 015 and 017 |
-| Top DRC | no violation | 3 of 9 items on 756 of 3,780 windows: markers at the mirrored south row's sides only | run 015, `548ae40` |
+| Top DRC | no violation | run 015: 3 of 9 items on 756 of 3,780 windows, markers at the mirrored south row's sides only; run 019 on run 017's layout: 3 of 4 items, 2 markers of M6.W.3 at one M6 jog of a trunk net, none at the south row's sides | run 015, `548ae40`; run 019 on run 017 (`9ea06ae`) |
 | Top LVS | clean | passes (metal traced to the cells' and lanes' pins) | runs 015 and 017 |
 
 ## What is closed and what is open
@@ -169,6 +193,10 @@ Closed:
   within 37.7 ps of the mean arrival (55.5 ps allowed), by sign-off on a
   copy of run 017's lane; the ECOs keep cells that only change Vt in
   place, with their wires.
+- Run 019: the lane rebuilt in the main build folder, byte for byte run
+  018's trial lane; the top's DRC at the south row's sides clean on run
+  017's layout; the lane's views limit the slew at its inputs, and the
+  top's tree-stage database meets that limit at every lane input.
 - Run 012: the lane's IR drop and clock-pin slew; the top's detailed route
   without violations, its ECO stage and abutment wires, and its
   equivalence (lane scan inputs held at 0 in the functional comparison),
@@ -185,8 +213,12 @@ Open:
   area goal; a gap between the top's rows and rails and the south row's
   sides is the other way. Run 017 (`22e3136`) takes the second: the 1,604
   rows beside those sides and their rails stop 0.216 um short of them. Run
-  017's top reached GDS, but its sign-off left drc out (the deck would not
-  have ended within the session), so no DRC run has read the gap.
+  017's top reached GDS, and run 019 ran the DRC on it (756 windows): no
+  marker at the south row's sides; 2 markers of M6.W.3 at one M6 jog of
+  the trunk net `clknet_divider_delay6`, 64 nm wide under the trunk's
+  double-width rule, where the deck bars even multiples of 32 nm.
+  `e6370eb` sets the rule to 0.16 um on M6 and M7; no top with it has
+  been routed or checked yet.
 - The top's timing: run 015 setup -129.6 ps at SS and hold -137.6 ps at
   FF; run 016 (`ec13f97`, the wide clock gates split) setup -34.7 ps at SS
   at six enables of the broadcast unit's gate copies and hold met, by
@@ -230,10 +262,13 @@ Open:
   sign-off left out drc, rtl, gatesim, crossings, the SDC checks and the
   function checks, and its own checks and flat timing have not run.
 - Flat timing across both levels on run 015: setup -244.09 ps at SS at the same stream gate enable, hold -137.64 ps at FF, clock insertion 1,158.5 ps at SS against 600 ps (AXI 936.3 ps against 700 ps), flat skew 478.3 ps against 100 ps.
-- The main build folder's lane is run 017's (port registers 59.2 ps from
-  the mean against 55.5 ps). The lane ECO of `96bbe6c` mends that in run
-  018's copy; the next `make` reruns the lane from its ECO and the top from
-  its tree, since the lane's views change.
+- The top is being rebuilt from its floorplan with the flow of
+  `e6370eb` (lane views with input limits, trunk rule at 0.16 um, the
+  ECO's early-subtree swap and extracted slew repair); none of the new
+  top's stages after the tree has been judged by sign-off, and the
+  early-subtree swap and the slew repair have run only in trials without
+  routing. The lane's sign-off was not run again in the main build
+  folder, since the lane is byte for byte run 018's trial lane.
 - The clock budgets at both levels: the lane's registers at 403 ps against
   170 ps (401.7 ps with 116.6 ps of skew in run 018's trial), and the top's
   flops at about 1.1 ns against 600 ps.
@@ -257,7 +292,27 @@ Noticed and not changed:
   the same two as run 015 (channel 8.088 um, trunk on M4 and M5); SLVT is
   20.9% of 74,250 cells.
 - At FF, sign-off reads 11 scan-enable pins of `u_row_stats.store`
-  registers over 0.32 ns of slew, where TT reads none; not traced.
+  registers over 0.32 ns of slew. Traced in run 019: one net behind a
+  BUFx24 whose output switches in 21.7 ps while the far pins see 329 ps,
+  293 ps before the last ECO's reroute; the ECO's `repair_design`
+  repaired no net there, since it times the nets that it would change
+  without wires. `3d78a7d` repairs on the extracted timing instead.
+- OpenSTA's incremental update keeps a generated clock's source latency
+  from before a clock cell is swapped or resized (run 019: the AXI clock
+  at 760.1 ps where a full update read 808.5 ps, and a hold miss of
+  14.3 ps unseen by the repair); the top ECO now invalidates every delay
+  after its clock changes. Whether this also explains the slow-corner
+  ECO's 90 ps estimate error of run 017 was not traced.
+- The placement stage's repair frees only the scan enable, so the test
+  enable's nets to the lanes stayed at 2.0 to 4.3 ns by placement
+  estimates until the tree stage's repair (run 019); editing
+  `flow/detail_place.tcl` would rebuild the lane too.
+- The lane ECO of run 019 repeated run 018's three route attempts line
+  for line.
+- `flow/top_eco.tcl` now holds its own copies of `port_registers` and
+  `clock_input`, which `flow/lane_eco.tcl` also holds, and a walk up the
+  clock tree like the lane's `speed_late_subtrees`; moving them into
+  `flow/eco.tcl` would run the lane's ECO again.
 - The lane ECO of run 018 needed three route attempts (DRT-1231 on 9
   pins, then 13 nets left unrouted), 108 minutes beside the top's detailed
   route; run 017's lane ECO routed at the first.
