@@ -185,9 +185,9 @@ proc slew_violators {limit} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 1
   set text [sta::redirect_string_end]
-  # Lift the design's limit again above any slew, so that the kit's own
-  # limits stand alone as before (the SDC sets none; the lanes' views have
-  # none either)
+  # Lift the design's limit again above any slew, so that the libraries'
+  # own limits stand alone as before (the SDC sets none; the lanes' views
+  # give their inputs the kit's 320 ps, flow/view_limits.tcl)
   set_max_transition 1e9 [current_design]
   set pins {}
   foreach line [split $text "\n"] {
