@@ -220,5 +220,11 @@ on run 019's routed lane and run 017's routed top: the lane's two chains
 flops, each through two lane chains) passed, 11 of 11 items with the cell
 models' check.
 
-CI (``.ci/run`` on a clean clone with an empty HOME) was started on
-``e6370eb``; its result is in the README.
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on
+``e6370eb`` in 4,175 s, exit status 0, beside the top's hold repair and
+global route.
+
+The third start of the top passed its tree stage (37 trunk nets with the
+clock_trunk rule) and hold repair (13,539 hold buffers in the fast-corner
+session, 608 and then 1 in the slow-corner one) and was in global route
+when this record was written.

@@ -62,15 +62,18 @@ and the top's flow changed from its floorplan on).
   first slow-corner ECO session now slows the early port registers'
   clock subtrees (`eb8ab43`; 68.6 ps to 39.4 ps from the mean at SS in a
   trial without routing) and all ECO sessions repair slew on the
-  extracted wires (`3d78a7d`). At the time of writing it had passed its tree stage (37 trunk nets under
-  the new rule) and was in hold repair; the next session takes it up from
-  its last finished stage.
+  extracted wires (`3d78a7d`). When this was written it had passed its tree stage (37 trunk nets
+  under the new rule) and hold repair (13,539 hold buffers at FF, 608 and
+  then 1 at SS) and was in global route, with detailed route to follow in
+  the background; the next session takes it up from its last finished
+  stage.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `f55072b`
   in 53 min 13 s, on `4a67686` in 62 min 33 s and on `c14a1ec` in
-  65 min 52 s, each with exit status 0. A CI run on `e6370eb` was running when this was written; the commits
-  after `c14a1ec` change the top's ECO, tree and the lane's views, none of
-  which `make ci` reads but for the lane's abstract, which its early check
-  uses.
+  65 min 52 s, each with exit status 0. It passed again on `e6370eb` (the lane's views with input
+  limits, whose abstract the early check reads, and the top's new ECO and
+  tree scripts) in 69 min 35 s, exit status 0; the commits after it change
+  records and a comment in `flow/top_eco.tcl`, which `make ci` does not
+  read.
 
 ## Verdict by level
 
