@@ -58,7 +58,8 @@ and the top's flow changed from its floorplan on).
   now carry the kit's 320 ps transition limit on every input
   (`95a5d47`), since run 018's top reached 29 lane inputs over it at SS
   (`scan_en` of every lane up to 1,198 ps), which neither level's
-  sign-off judged; the top's tree-stage database has none over it. The
+  sign-off judged; the top's tree-stage database of `95a5d47` has none over
+  it. The
   first slow-corner ECO session now slows the early port registers'
   clock subtrees (`eb8ab43`; 68.6 ps to 39.4 ps from the mean at SS in a
   trial without routing) and all ECO sessions repair slew on the
@@ -104,7 +105,7 @@ and the top's flow changed from its floorplan on).
 | Lane hold, routed and extracted | met | +8.9 ps at FF (sign-off; run 014: +9.5 ps) | run 017, `548ae40` |
 | Lane port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 59.2 ps at SS (131 of 672 over); run 018 trial with the lane ECO of `96bbe6c`: 37.7 ps at SS, 32.9 ps at TT, 31.3 ps at FF (run 019's main-build lane is byte for byte that lane) | runs 017 and 018 |
 | Top port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 68.6 ps at SS (85 of 1,359 over), 51.4 ps at TT, 42.3 ps at FF; trial of `eb8ab43`'s swap on run 018's second-ECO database, no routing: 39.4 ps at SS | run 017; run 019 trial |
-| Slew at the lanes' inputs | 320 ps (the kit's) | run 018's second-ECO top: 29 over at SS, up to 1,198 ps (`u_lane7/scan_en`); run 019's tree-stage database: none over | run 019, scratch timing |
+| Slew at the lanes' inputs | 320 ps (the kit's) | run 018's second-ECO top: 29 over at SS, up to 1,198 ps (`u_lane7/scan_en`); run 019's tree-stage database (flow of `95a5d47`, before the trunk rule changed): none over | run 019, scratch timing |
 | Lane detailed route | no violations | 0, 694.6 mm of wire; 0 after the ECO's first route attempt (run 014: third) | run 017, `548ae40` |
 | Lane LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | runs 014 and 017, `548ae40` |
 | Lane layout check | every item | 5 of 5 (utilization 50.0%, nothing above M6) | run 015 (lane of run 014, `548ae40`) |
