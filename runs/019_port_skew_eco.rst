@@ -226,5 +226,11 @@ global route.
 
 The third start of the top passed its tree stage (37 trunk nets with the
 clock_trunk rule) and hold repair (13,539 hold buffers in the fast-corner
-session, 608 and then 1 in the slow-corner one) and was in global route
-when this record was written.
+session, 608 and then 1 in the slow-corner one; run 017: 13,626, 608
+and 1) and global route (66 minutes): overflow 0 on every layer, 897.9 mm
+of wire, setup -102.7 ps at SS before the stage's repair and -5.9 ps
+after it (run 017: -106.6 and -31.9 ps). The stage's hold figure, -409.2 ps
+after repair, comes from a session with both corners loaded, where the
+divided AXI clock's latency mixes them (the reason hold is repaired one
+corner a session), and was not compared with run 017's, which the record
+does not hold. Detailed route was running when this record was written.

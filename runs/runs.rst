@@ -301,10 +301,10 @@ worst hold slack before any clock tree or hold repair.
    * - :doc:`019_port_skew_eco`
      - ``e6370eb``
      - top
-     - from the floorplan (lane views with input limits) and the tree (trunk rule at 0.16 um on M6 and M7); see the README for how far it got
+     - from the floorplan (lane views with input limits) and the tree (trunk rule at 0.16 um on M6 and M7) through global route; detailed route running at the landing
+     - -5.9 (global route, SS, after repair)
+     - -16.4
      - 
-     - 
-     - 
-     - 
+     - 0
      - 
      - 

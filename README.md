@@ -64,10 +64,11 @@ and the top's flow changed from its floorplan on).
   clock subtrees (`eb8ab43`; 68.6 ps to 39.4 ps from the mean at SS in a
   trial without routing) and all ECO sessions repair slew on the
   extracted wires (`3d78a7d`). When this was written it had passed its tree stage (37 trunk nets
-  under the new rule) and hold repair (13,539 hold buffers at FF, 608 and
-  then 1 at SS) and was in global route, with detailed route to follow in
-  the background; the next session takes it up from its last finished
-  stage.
+  under the new rule), hold repair (13,539 hold buffers at FF, 608 and
+  then 1 at SS; run 017: 13,626, 608 and 1) and global route (overflow 0,
+  897.9 mm; setup -102.7 ps at SS before repair and -5.9 ps after, run
+  017: -106.6 and -31.9 ps), and was in detailed route in the background;
+  the next session takes it up from its last finished stage.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `f55072b`
   in 53 min 13 s, on `4a67686` in 62 min 33 s and on `c14a1ec` in
   65 min 52 s, each with exit status 0. It passed again on `e6370eb` (the lane's views with input
@@ -131,6 +132,7 @@ and the top's flow changed from its floorplan on).
 | Top detailed route, runs 015 and 016 | no violations | 0 after the ECOs' third route attempts (780.5 mm in run 015); run 016: 0 after the last pass (35,748 after the first), 760.4 mm | runs 015, 016 |
 | Top setup and hold, sign-off | met | run 015: setup -129.6 ps at SS, hold -137.6 ps at FF; run 016: setup -34.7 ps at SS (6 endpoints), hold met at every corner and mode; run 017: setup -93.6 ps at SS (7 endpoints, gate-copy enables), hold met (+3.0 ps at FF) | run 015 `548ae40`, run 016 `ec13f97`, run 017 `9ea06ae` |
 | Top global route, run 017 (rows short of the south row, M7 at 5.4 um over the lanes) | no overflow, timing nearly met | overflow 0, 898.0 mm; setup -106.6 ps at SS before repair and -31.9 ps after | run 017, `9ea06ae` |
+| Top global route, run 019 (lane inputs limited, trunk rule 0.16 um) | no overflow, timing nearly met | overflow 0, 897.9 mm; setup -102.7 ps at SS before repair and -5.9 ps after | run 019, `e6370eb` |
 | Top detailed route and ECOs, run 017 | no violations | 0 after 21 passes (36,083 after the first), 763.5 mm; both ECO routes clean at the first attempt; 766.8 mm at sign-off | run 017, `9ea06ae`, ECOs of `96bbe6c` |
 | Top clock-pin slew at TT | 60 ps | run 016 sign-off: 208.75 ps at 327 pins; run 017 sign-off: 34.8 ps, no pin over (tree and global route: worst 29.9 and 34.6 ps) | runs 016 and 017 |
 | Top IR drop | 1.5% share | run 017: 1.28% (VDD, 8.94 mV), 1.42% (VSS, 9.92 mV); run 015: 1.559% and 1.635%, at the lanes' supply terminals | run 017, `22e3136` grid |
