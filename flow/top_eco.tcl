@@ -91,19 +91,28 @@ proc pin_xy {pin} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# A BUFx12 at x, y (um) between a driver and its loads, made in the database
-# (insert_buffer stops with EST-0104 on annotated parasitics). Its name
-# carries the session's output name, since each session may add repeaters
-# and two of them run at the slow corner.
-proc add_repeater {driver loads x y number} {
+# The centroid of pins, in um
+proc pins_centroid {pins} {
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+}
+
+# A buffer of the given master at x, y (um) between a driver and some of its
+# loads, made in the database (insert_buffer stops with EST-0104 on
+# annotated parasitics); returns its output net
+proc add_buffer {driver loads master name net_name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set input [[sta::sta_to_db_pin $driver] getNet]
-  set stem eco_clock_[file tail $::eco_stem]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${stem}_repeater_$number]
-  if {$inst eq "NULL"} { error "${stem}_repeater_$number exists already" }
-  set net [odb::dbNet_create $block ${stem}_net_$number]
-  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} { error "$name exists already" }
+  set net [odb::dbNet_create $block $net_name]
   foreach pin $loads {
     set iterm [sta::sta_to_db_pin $pin]
     $iterm disconnect
@@ -113,6 +122,16 @@ proc add_repeater {driver loads x y number} {
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
   $inst setPlacementStatus PLACED
+  return $net
+}
+
+# A BUFx12 at x, y (um) on a clock net. Its name carries the session's
+# output name, since each session may add repeaters and two of them run at
+# the slow corner.
+proc add_repeater {driver loads x y number} {
+  set stem eco_clock_[file tail $::eco_stem]
+  set net [add_buffer $driver $loads BUFx12_ASAP7_75t_L ${stem}_repeater_$number ${stem}_net_$number $x $y]
+  $net setSigType CLOCK
 }
 
 proc repair_clock_slew {limit} {
@@ -139,15 +158,7 @@ proc repair_clock_slew {limit} {
     if {$after > $limit} {
       set loads [driver_loads $driver]
       lassign [pin_xy $driver] dx dy
-      set sx 0.0
-      set sy 0.0
-      foreach pin $loads {
-        lassign [pin_xy $pin] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      set cx [expr {$sx / [llength $loads]}]
-      set cy [expr {$sy / [llength $loads]}]
+      lassign [pins_centroid $loads] cx cy
       incr repeaters
       add_repeater $driver $loads [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}] $repeaters
     }
@@ -232,27 +243,7 @@ proc net_driver {pin} {
 }
 
 proc add_load_buffer {driver loads master number} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set input [[sta::sta_to_db_pin $driver] getNet]
-  set stem eco_slew_[file tail $::eco_stem]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${stem}_buffer_$number]
-  if {$inst eq "NULL"} { error "${stem}_buffer_$number exists already" }
-  set net [odb::dbNet_create $block ${stem}_net_$number]
-  set sx 0.0
-  set sy 0.0
-  foreach pin $loads {
-    lassign [pin_xy $pin] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  set x [expr {$sx / [llength $loads]}]
-  set y [expr {$sy / [llength $loads]}]
+  lassign [pins_centroid $loads] x y
   # A single far pin gets its buffer half way, which halves the wire on
   # each side of it
   if {[llength $loads] == 1} {
@@ -260,8 +251,8 @@ proc add_load_buffer {driver loads master number} {
     set x [expr {($x + $dx) / 2}]
     set y [expr {($y + $dy) / 2}]
   }
-  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-  $inst setPlacementStatus PLACED
+  set stem eco_slew_[file tail $::eco_stem]
+  add_buffer $driver $loads $master ${stem}_buffer_$number ${stem}_net_$number $x $y
 }
 
 proc repair_signal_slew {limit} {
