@@ -233,4 +233,5 @@ after it (run 017: -106.6 and -31.9 ps). The stage's hold figure, -409.2 ps
 after repair, comes from a session with both corners loaded, where the
 divided AXI clock's latency mixes them (the reason hold is repaired one
 corner a session), and was not compared with run 017's, which the record
-does not hold. Detailed route was running when this record was written.
+does not hold. Its detailed route was started and stopped at the end of
+the session, to be run again from the global-route database.

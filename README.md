@@ -67,8 +67,9 @@ and the top's flow changed from its floorplan on).
   under the new rule), hold repair (13,539 hold buffers at FF, 608 and
   then 1 at SS; run 017: 13,626, 608 and 1) and global route (overflow 0,
   897.9 mm; setup -102.7 ps at SS before repair and -5.9 ps after, run
-  017: -106.6 and -31.9 ps), and was in detailed route in the background;
-  the next session takes it up from its last finished stage.
+  017: -106.6 and -31.9 ps). Its detailed route was started and then
+  stopped at the end of the session; the next `make top-final` starts it
+  again from the global-route database.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `f55072b`
   in 53 min 13 s, on `4a67686` in 62 min 33 s and on `c14a1ec` in
   65 min 52 s, each with exit status 0. It passed again on `e6370eb` (the lane's views with input
@@ -319,6 +320,9 @@ Noticed and not changed:
   `clock_input`, which `flow/lane_eco.tcl` also holds, and a walk up the
   clock tree like the lane's `speed_late_subtrees`; moving them into
   `flow/eco.tcl` would run the lane's ECO again.
+- The top ECO's extracted slew repair reads its violators from the text
+  of `report_check_types`; a line that its pattern does not match is
+  skipped, not repaired (sign-off judges the result either way).
 - The lane ECO of run 018 needed three route attempts (DRT-1231 on 9
   pins, then 13 nets left unrouted), 108 minutes beside the top's detailed
   route; run 017's lane ECO routed at the first.
