@@ -101,7 +101,10 @@
       "+test=registers",
       "+test=replay",
       "+test=workload",
-      "+test=sustained_512"
+      "+test=sustained_512",
+      "+test=joint_reset",
+      "+test=axi_phase",
+      "+test=status_ready"
     ]
   },
   "flow": {

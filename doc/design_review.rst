@@ -55,10 +55,11 @@ First review
      - The divider was cleared asynchronously by the core reset, giving a runt
        ``clk_axi`` pulse and stopping the AXI clock for the whole reset.
      - high
-     - The divider is cleared synchronously, only while both resets are
-       asserted.
-     - ``core_reset`` (AXI accesses during the core reset); four-state reset
-       simulation
+     - The divider keeps running through every reset and is cleared
+       synchronously for one cycle, two cycles after a reset of both domains
+       together ends.
+     - ``core_reset`` (AXI accesses during the core reset), ``axi_phase``;
+       four-state reset simulation
    * - R6
      - ``axi_aresetn`` falling 10 ps before the edge that captures a row's
        first beat changed the width register inside the capture window.
@@ -129,9 +130,11 @@ Second review
        flip-flops never see the reset and may start from random values when
        both pins rise together.
      - high
-     - A core-clocked hold keeps the AXI domain in reset until ``clk_axi`` has
-       made four rising edges after the divider restarts.
-     - ``registers`` (defaults after power-on); four-state reset simulation
+     - ``clk_axi`` keeps running through every reset, and a core-clocked hold
+       keeps the AXI domain in reset through the first four ``clk_axi`` rising
+       edges after the divider's one-cycle clear.
+     - ``registers`` (defaults after power-on), ``joint_reset``; four-state
+       reset simulation
    * - S2
      - The lanes kept no per-row seed, step or rate, so a backward row replayed
        its masks with the key of a later row.

@@ -15,6 +15,9 @@ module lnu_clocking (
 
   logic axi_reset_core;
   logic axi_reset_sync;
+  logic joint_reset;
+  logic joint_reset_1;
+  logic joint_reset_2;
   logic divider;
   logic divider_clear;
   logic hold;
@@ -33,17 +36,31 @@ module lnu_clocking (
     .reset_out(axi_reset_core)
   );
 
+  // Delay the joint reset by two cycles
+  assign joint_reset = core_rst & axi_reset_core;
+
+  always_ff @(posedge clk) begin
+    joint_reset_1 <= joint_reset;
+    joint_reset_2 <= joint_reset_1;
+  end
+
   // Divide by two
-  assign divider_clear = core_rst & axi_reset_core;
+  // The divider keeps running through a reset, so that the AXI domain's
+  // synchronous reset acts. It is cleared for one cycle two cycles after a
+  // joint reset ends, which gives clk_axi a known phase after power-on.
+  assign divider_clear = joint_reset_2 & ~joint_reset_1;
 
   always_ff @(posedge clk) begin
     if (divider_clear) begin
       divider <= 1'b0;
-      axi_phase <= 1'b1;
     end else begin
       divider <= ~divider;
-      axi_phase <= divider;
     end
+  end
+
+  // Mark the cycle before each rising edge of the divider
+  always_ff @(posedge clk) begin
+    axi_phase <= (divider_clear | divider) & ~(joint_reset_1 & ~joint_reset);
   end
 
   // Select the test clock
@@ -58,7 +75,7 @@ module lnu_clocking (
   // The hold falls on a clk edge where clk_axi falls, so the AXI domain samples
   // it asserted on exactly the first four rising edges whatever the clock skew.
   always_ff @(posedge clk) begin
-    if (divider_clear) begin
+    if (joint_reset_2) begin
       hold <= 1'b1;
       hold_count <= '0;
     end else if (hold) begin

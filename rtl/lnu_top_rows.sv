@@ -105,7 +105,6 @@ module lnu_top_rows
     end
   end
 
-  assign status_ready = drained;
   assign stats_accept = drained;
   assign return_accept = drained;
 
@@ -499,8 +498,10 @@ module lnu_top_rows
   always_ff @(posedge clk) begin
     if (rst) begin
       status_idle <= 1'b0;
+      status_ready <= 1'b0;
     end else begin
       status_idle <= drained & (flight == 3'd0) & ~p1_active & ~phase & output_empty & (returning == '0);
+      status_ready <= drained;
     end
   end
 

@@ -11,6 +11,10 @@ module lnu_tb;
   localparam int MAX_ERRORS = 5;
   localparam int AXI_TIMEOUT = 200;
   localparam int STALL_LIMIT = 5000;
+  localparam int JOINT_CYCLES = 20;
+  localparam int JOINT_QUIET_EDGE = 6;
+  localparam int AXI_RESTART_CYCLES = 13;
+  localparam int STATUS_ROUNDS = 24;
 
   // Row record words
   localparam int R_KIND = 0;
@@ -205,6 +209,9 @@ module lnu_tb;
   bit axi_quiet = 1'b0;
   bit inputs_closed = 1'b0;
   bit outputs_closed = 1'b0;
+  bit check_phase = 1'b0;
+  bit joint_watch = 1'b0;
+  bit joint_reported = 1'b0;
   int errors = 0;
 
   // Timing records
@@ -212,6 +219,12 @@ module lnu_tb;
   int axi_edges = 0;
   bit axi_edge_now = 1'b0;
   int last_progress = 0;
+  int joint_fall = -1000;
+  int joint_release = -1000;
+  int phase_lows = 0;
+  int phase_kept = 0;
+  int phase_shifted = 0;
+  bit [4:0] phase_reported = '0;
   int row_first_in [MAX_ROWS];
   int row_first_out [MAX_ROWS];
   int row_last_out [MAX_ROWS];
@@ -247,6 +260,14 @@ module lnu_tb;
       $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
       $finish;
     end
+  endfunction
+
+  // Report each kind of axi_phase error once between joint resets, so that later kinds still show
+  function automatic void phase_error(int kind, string message);
+    if (phase_reported[kind])
+      return;
+    phase_reported[kind] = 1'b1;
+    error(message);
   endfunction
 
   // Random draws, one generator for each source and sink (0 to 2 sources, 3 and 4 sinks)
@@ -500,6 +521,7 @@ module lnu_tb;
   logic [1:0] offered_last = '0;
   logic [255:0] offered_data [2];
   int reset_seen = -1000;
+  logic [4:0] joint_outputs;
 
   function automatic void engine_step();
 
@@ -587,6 +609,46 @@ module lnu_tb;
       error($sformatf("stream ready %b or valid %b high during the core reset", snap_in_ready, snap_out_valid));
     if (axi_quiet && {snap_awready, snap_wready, snap_arready} !== 3'b000)
       error("AXI channel ready during the AXI reset");
+
+    // AXI outputs low from the sixth clk edge of a joint reset until the AXI domain answers
+    if (joint_watch && cycle >= joint_fall + JOINT_QUIET_EDGE) begin
+      joint_outputs = {snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid};
+      if (joint_release > joint_fall && joint_outputs === 5'b11100) begin
+        joint_watch = 1'b0;
+        $display("cycle %0d: AXI domain answers, %0d cycles after the release", cycle, cycle - joint_release);
+        if (cycle - joint_release != AXI_RESTART_CYCLES)
+          error($sformatf("AXI domain answered %0d cycles after the joint reset, expected %0d", cycle - joint_release,
+                          AXI_RESTART_CYCLES));
+      end else if (joint_outputs !== 5'b00000 && !joint_reported) begin
+        joint_reported = 1'b1;
+        error($sformatf("awready wready arready bvalid rvalid %b, %0d cycles after a joint reset began, expected low",
+                        joint_outputs, cycle - joint_fall));
+      end
+    end
+
+    // axi_phase alternates, except for one extra low cycle before the fifth clk edge after a joint reset
+    if (check_phase && cycle >= GRACE_CYCLES) begin
+      if ($isunknown(snap_phase)) begin
+        phase_error(0, "axi_phase unknown");
+      end else if (snap_phase) begin
+        if (phase_lows == 0 && cycle > GRACE_CYCLES)
+          phase_error(1, "axi_phase high in two cycles in a row");
+        if (cycle == joint_release + 3)
+          phase_error(2, "axi_phase high in the cycle that ends on the fourth clk edge after a joint reset");
+        if (cycle == joint_release + 4 && phase_lows == 2)
+          phase_shifted++;
+        else if (cycle == joint_release + 4)
+          phase_kept++;
+        phase_lows = 0;
+      end else begin
+        phase_lows++;
+        if (cycle == joint_release + 4)
+          phase_error(3, "axi_phase low in the cycle that ends on the fifth clk edge after a joint reset");
+        else if (phase_lows > 2 || phase_lows == 2 && cycle != joint_release + 3)
+          phase_error(4, $sformatf("axi_phase low in %0d cycles in a row, %0d cycles after the last joint reset",
+                                   phase_lows, cycle - joint_release));
+      end
+    end
   end
 
   // Cycle count, clk_axi edges and watchdogs
@@ -871,6 +933,36 @@ module lnu_tb;
     error("STATUS.READY did not rise after reset");
   endtask
 
+  // Leave a write and a read response waiting, with bready and rready low
+  task automatic hold_responses(logic [31:0] rate);
+    int waited = 0;
+    if (!axi_edge_now)
+      axi_wait_edge();
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_awvalid = 1'b1;
+    axi_awaddr = REG_RATE;
+    axi_wvalid = 1'b1;
+    axi_wdata = rate;
+    axi_wstrb = 4'hF;
+    axi_arvalid = 1'b1;
+    axi_araddr = REG_WIDTH;
+    do begin
+      axi_wait_edge();
+      axi_request_handshakes();
+      waited++;
+    end while (waited < AXI_TIMEOUT && !(snap_bvalid === 1'b1 && snap_rvalid === 1'b1));
+    if (snap_bvalid !== 1'b1 || snap_rvalid !== 1'b1 || axi_awvalid || axi_wvalid || axi_arvalid)
+      error($sformatf("write of RATE and read of WIDTH with bready and rready low gave bvalid %b rvalid %b", snap_bvalid,
+                      snap_rvalid));
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    staged[REG_RATE >> 2] = rate;
+    last_progress = cycle;
+    $display("cycle %0d: write and read responses held", cycle);
+  endtask
+
   // Configuration
 
   task automatic reset_register_model();
@@ -939,6 +1031,7 @@ module lnu_tb;
     reset_quiet = 1'b0;
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
+    joint_release = cycle;
     $display("cycle %0d: both resets released", cycle);
     ticks(16);
     check_axi = 1'b1;
@@ -994,6 +1087,80 @@ module lnu_tb;
     committed();
     run_bit = 1'b1;
     status_expect(RUN, 1'b1, "RUN after the restart");
+  endtask
+
+  // Reset both domains together, as at power-on, and restart the sources at a row boundary
+  task automatic joint_reset(int restart, bit late);
+    bit completed = 1'b0;
+    int edges_after = 0;
+    axi_wait_edge();
+    if (late)
+      tick();
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    src_hold = 1'b1;
+    joint_fall = cycle;
+    joint_release = -1000;
+    joint_reported = 1'b0;
+    phase_reported = '0;
+    joint_watch = 1'b1;
+    $display("cycle %0d: joint reset for %0d cycles, %0s a clk_axi edge, bvalid %b rvalid %b", cycle, JOINT_CYCLES,
+             late ? "one cycle after" : "right after", snap_bvalid, snap_rvalid);
+    ticks(GRACE_CYCLES);
+    reset_quiet = 1'b1;
+    outputs_closed = 1'b1;
+    inputs_closed = 1'b1;
+    if (restart >= 0)
+      sink_restart_row = restart;
+    while (cycle - joint_fall < JOINT_CYCLES)
+      tick();
+
+    // Release both pins in one step, the master ready for any response
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    joint_release = cycle;
+    reset_quiet = 1'b0;
+    if (restart >= 0) begin
+      restart_release = restart + 2;
+      restart_ends_reset = 1'b0;
+      restart_row = restart;
+    end else begin
+      src_hold = 1'b0;
+    end
+    $display("cycle %0d: both resets released", cycle);
+
+    // Check that no response completes, up to four clk_axi edges after the AXI domain answers
+    while (edges_after < 4 && cycle - joint_release < 40) begin
+      tick();
+      if (axi_edge_now && (snap_bvalid === 1'b1 || snap_rvalid === 1'b1) && !completed) begin
+        completed = 1'b1;
+        error($sformatf("response completed (bvalid %b rvalid %b) on clk edge %0d after the joint reset",
+                        snap_bvalid, snap_rvalid, cycle - joint_release));
+      end
+      if (axi_edge_now && !joint_watch)
+        edges_after++;
+    end
+    if (joint_watch) begin
+      joint_watch = 1'b0;
+      error("AXI domain still in reset 40 cycles after the joint reset");
+    end
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+
+    // Configure again as at power-on
+    wait_ready();
+    reset_register_model();
+    inputs_closed = 1'b0;
+    outputs_closed = 1'b0;
+    if (restart >= 0) begin
+      $display("cycle %0d: sources restarted at %s", cycle, row_text(restart));
+      stage_config(restart);
+      reg_write(REG_CONTROL, COMMIT | RUN_SET);
+      committed();
+      run_bit = 1'b1;
+    end
   endtask
 
   // Wait until a row is in pass 2 while a later one fills
@@ -1281,6 +1448,129 @@ module lnu_tb;
     status_expect(IDLE, 1'b1, "IDLE after the last row");
   endtask
 
+  task automatic run_joint_reset();
+    int first = next_restart(0);
+    int second = next_restart(first + 1);
+    power_on();
+    play(0, first - 1);
+    hold_responses(32'h0000_1111);
+    wait_mid_traffic(0, first, 1'b1);
+    joint_reset(first, 1'b0);
+    play(first + 2, second - 1);
+    hold_responses(32'h0000_2222);
+    wait_mid_traffic(first + 1, second, 1'b1);
+    joint_reset(second, 1'b1);
+    play(second + 2, rows - 1);
+  endtask
+
+  task automatic run_axi_phase();
+    check_phase = 1'b1;
+    power_on();
+
+    // Joint resets released at both clk_axi phases
+    joint_reset(-1, 1'b0);
+    joint_reset(-1, 1'b1);
+
+    // Core reset alone
+    axi_wait_edge();
+    rst_n = 1'b0;
+    $display("cycle %0d: core reset for 7 cycles", cycle);
+    ticks(7);
+    rst_n = 1'b1;
+    wait_ready();
+
+    // AXI reset alone
+    axi_wait_edge();
+    tick();
+    axi_aresetn = 1'b0;
+    $display("cycle %0d: AXI reset for 12 cycles", cycle);
+    ticks(12);
+    axi_aresetn = 1'b1;
+    ticks(8);
+    wait_ready();
+    reset_register_model();
+
+    play(0, rows - 1);
+    wait_outputs(rows);
+    $display("cycle %0d: %0d joint resets kept the clk_axi phase, %0d added a low cycle", cycle, phase_kept,
+             phase_shifted);
+    if (phase_kept == 0 || phase_shifted == 0)
+      error("the joint resets did not end at both clk_axi phases");
+  endtask
+
+  task automatic run_status_ready();
+    int restart = next_restart(0);
+    bit ready_offsets [int];
+    logic [31:0] status;
+    int length;
+    bit late;
+    int delay;
+    int release_cycle;
+    int offset;
+    int first_ready;
+    int reads;
+    int after;
+    power_on();
+    play(0, restart - 1);
+    wait_outputs(restart);
+    ticks(20);
+    status_expect(IDLE, 1'b1, "IDLE with every row out");
+    inputs_closed = 1'b1;
+    outputs_closed = 1'b1;
+
+    // Core resets of 2 to 9 cycles, started and read at varied clk_axi phases
+    for (int round = 0; round < STATUS_ROUNDS; round++) begin
+      length = 2 + round % 8;
+      late = round / 8 % 2 == 1;
+      delay = round / 2 % 2;
+      first_ready = -1;
+      reads = 0;
+      after = 0;
+      axi_wait_edge();
+      if (late)
+        tick();
+      rst_n = 1'b0;
+      ticks(length);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+
+      // Read STATUS back to back until READY and four reads more
+      repeat (1 + delay)
+        axi_wait_edge();
+      while (after < 4 && reads < 100) begin
+        reg_read(REG_STATUS, status);
+        reads++;
+        offset = cycle - release_cycle;
+        if (status[READY] === 1'b1 && status[IDLE] !== 1'b1)
+          error($sformatf("STATUS reads %h %0d cycles after a core reset, READY set and IDLE clear with no row in flight",
+                          status, offset));
+        if (first_ready >= 0) begin
+          after++;
+          if (status[READY] !== 1'b1)
+            error($sformatf("STATUS reads %h %0d cycles after a core reset, READY fell again", status, offset));
+        end else if (status[READY] === 1'b1) begin
+          first_ready = offset;
+          ready_offsets[offset] = 1'b1;
+        end
+      end
+      if (first_ready < 0)
+        error("STATUS.READY did not rise after the core reset");
+      $display("cycle %0d: round %0d, core reset of %0d cycles, READY first read %0d cycles after the release", cycle,
+               round, length, first_ready);
+    end
+
+    // Check that every clk cycle around READY's rise was sampled
+    $display("cycle %0d: READY first read at %0d different cycles after the release", cycle, ready_offsets.num());
+    if (ready_offsets.num() < 4)
+      error($sformatf("READY was first read at only %0d different cycles after the release", ready_offsets.num()));
+
+    // Restart
+    inputs_closed = 1'b0;
+    outputs_closed = 1'b0;
+    run_bit = 1'b0;
+    play(restart, rows - 1);
+  endtask
+
   task automatic run_workload();
     int row_cycles;
     int row_latency;
@@ -1370,6 +1660,9 @@ module lnu_tb;
       "registers": run_registers();
       "workload": run_workload();
       "sustained_512": run_sustained_512();
+      "joint_reset": run_joint_reset();
+      "axi_phase": run_axi_phase();
+      "status_ready": run_status_ready();
       default: error($sformatf("unknown run %s", test_name));
     endcase
 

@@ -10,7 +10,8 @@ period=1.111
 # Every run unless some are named
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(forward backward widths backpressure narrow_after_wide core_reset axi_reset registers replay workload sustained_512)
+  runs=(forward backward widths backpressure narrow_after_wide core_reset axi_reset registers replay workload sustained_512
+        joint_reset axi_phase status_ready)
 fi
 mkdir -p "$build"
 

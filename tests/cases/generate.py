@@ -423,6 +423,45 @@ def sustained_512(run):
         run.data()
 
 
+def joint_reset(run):
+    run.set(mode=FORWARD, width=512, rate=9000, seed=0x5151A0A0C3C30F0F, step=40)
+    run.param()
+    for _ in range(4):
+        run.data()
+
+    # First restart, reset right after a clk_axi edge
+    run.restart()
+    run.param()
+    for _ in range(4):
+        run.data()
+
+    # Second restart, reset one clk cycle later
+    run.set(step=41)
+    run.restart()
+    run.param()
+    run.data()
+    run.data()
+
+
+def axi_phase(run):
+    run.set(mode=FORWARD, width=256, rate=3000, seed=0x0F0F0F0F12121212, step=50)
+    run.param()
+    run.data()
+    run.data()
+
+
+def status_ready(run):
+    run.set(mode=BACKWARD, width=256, rate=20000, seed=0x7777000011112222, step=60)
+    run.param()
+    run.data()
+    run.data()
+
+    # Restart after the core resets
+    run.restart()
+    run.param()
+    run.data()
+
+
 def tie_parameters(run):
     """Gamma and beta that put y of a balanced row of 1.0 exactly halfway between two BF16 values."""
     width = run.config["width"]
@@ -507,7 +546,7 @@ def special_values(run):
 
 
 RUNS = [forward, backward, widths, backpressure, narrow_after_wide, core_reset, axi_reset, registers, replay,
-        workload, sustained_512]
+        workload, sustained_512, joint_reset, axi_phase, status_ready]
 
 
 def build(folder):
