@@ -77,25 +77,29 @@ mean arrival is that of the ideal clock.
      - Input and output delay
      - Against
    * - ``func``
-     - Streams, ``axi_phase``, ``rst_n``, test pins
+     - Streams, ``axi_phase``, test pins
      - 445 ps (min 0)
      - ``clk``
    * - ``func``
-     - AXI4-Lite channels, ``axi_aresetn``
+     - AXI4-Lite channels
      - 1,220 ps (min 0)
      - ``clk_axi``
    * - ``shift``
      - Every port but ``clk`` and the resets
      - 4,000 ps (min 0)
      - ``clk``
+   * - ``func``, ``shift``
+     - ``rst_n``, ``axi_aresetn``
+     - 0 ps input delay on the ideal clock, at most 1,111 ps from the pin
+       (``set_max_delay``), no hold check
+     - ``clk``
 
 At both levels, inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load
-10 fF. The reset
-pins pass a two-flop synchronizer in every domain that reads them, so in both
-modes they have no hold check and an upper bound of one core period (1,111 ps)
-from the pin. Their outside delay is 0 on the clock's ideal edge: the bound ignores
-clock latency, so counted from the registers' mean arrival (about 1.1 ns at
-SS in run 012) it could not be met.
+10 fF. The reset pins pass a two-flop synchronizer in every domain that reads
+them, so they are bounded by one core period from the pin rather than budgeted
+against a clock, and they have no hold check. Their outside delay is given on
+the ideal clock because the bound ignores clock latency. Counted from the
+registers' mean arrival (about 1.1 ns at SS) the bound could not be met.
 
 Lane ports
 ----------
@@ -173,9 +177,15 @@ unassigned. A top register and a lane register on either side of a lane pin
 then see the clock within the skew budget, as the lane port split above
 assumes.
 
-The flow has no clock-tree stage yet, so none of these budgets is checked.
-The sign-off tool reports latency and skew for the registers of one level at a
-time. The sums across both levels need a flat run.
+Flat timing (``make flat-timing``, one of the project's own checks) times both
+levels as one design from their final netlists and parasitics, with the clocks
+propagated. In every corner and mode it fails when the insertion from the
+``clk`` pin to any register or SRAM exceeds 600 ps, when the insertion to the
+registers behind the divider exceeds 700 ps (mode ``func``), or when the skew
+over the registers of both levels, SRAMs left out, exceeds 100 ps. It also
+tabulates the latency and skew of each lane and of the top's registers, but the
+shares of the two limits are not checked. The sign-off tool reports latency and
+skew for the registers of one level at a time.
 
 Supply drop
 -----------
@@ -202,4 +212,8 @@ Threshold voltage mix
 ---------------------
 
 Both levels are mapped with LVT, RVT and SLVT cells. At most 28% of the cells
-of each level may be SLVT. No flow step reports the share yet.
+of each level may be SLVT. The flow holds the share to 27% at placement, after
+the clock tree and after global routing, by swapping the SLVT cells with the
+most slack to LVT. The floorplan check of the placed level and the layout check
+of the routed level count the level's own standard cells, leaving out taps,
+fillers and the lanes, and fail when more than 28% of them are SLVT.

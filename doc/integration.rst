@@ -60,12 +60,15 @@ Clocks
 Note that ``clk`` enters at the far end of the block from the ports, so the
 tile's clock must be brought to the northeast corner. ``clk_axi`` is made
 inside the block, and the tile sees it only through ``axi_phase``, a registered
-output that is high in the ``clk`` cycle that ends on a ``clk_axi`` rising
-edge. The ``clk`` edges that end such a cycle are the ``clk_axi`` rising
-edges, so the AXI4-Lite master changes its outputs and samples the responses at
-those edges only. The divider is cleared only while both resets are
-asserted, so ``clk_axi`` stops at power-on and keeps running through a reset of
-either domain alone.
+output that is high in exactly the ``clk`` cycles that end on a ``clk_axi``
+rising edge, during a reset as well. The ``clk`` edges that end such a cycle
+are the ``clk_axi`` rising edges, so the AXI4-Lite master changes its outputs
+and samples the responses at those edges only. ``clk_axi`` keeps running
+through every reset, power-on included. After a joint reset (both synchronized
+resets asserted at once) the divider is held low for one ``clk`` cycle, which
+can stretch one low phase of ``clk_axi`` by a ``clk`` cycle. The master must
+therefore follow ``axi_phase`` rather than count ``clk`` cycles. The exact
+timing is given in the Resets section of :doc:`interface`.
 
 Resets and start-up
 -------------------
@@ -78,9 +81,10 @@ Power-on:
 
 #. Hold ``rst_n`` and ``axi_aresetn`` low together with ``clk`` running. The
    testbenches hold them for 16 to 20 cycles.
-#. Release both. ``clk_axi`` restarts, and the AXI domain stays in reset until
-   ``clk_axi`` has made four rising edges.
-#. Read ``STATUS`` until ``READY`` is set.
+#. Release both together. A ``clk_axi`` rising edge falls on the fifth rising
+   edge of ``clk`` after the release, and the AXI domain stays in reset through
+   that edge and the three ``clk_axi`` rising edges after it.
+#. Read ``STATUS`` until ``READY`` is set (0x30).
 #. Write ``MODE``, ``WIDTH``, ``RATE``, ``SEED_LO``, ``SEED_HI``, ``STEP`` and
    ``EPSILON``.
 #. Write ``CONTROL`` with ``COMMIT`` and ``RUN_SET``. Check that ``STATUS``
@@ -89,10 +93,10 @@ Power-on:
 
 Restart after a core reset:
 
-#. Assert ``rst_n`` for one cycle or longer. Rows in flight are dropped, the
-   stream ``ready`` and ``valid`` outputs stay low and ``RUN`` is cleared. The
-   registers and the active configuration are kept, and the AXI4-Lite slave
-   stays usable.
+#. Hold ``rst_n`` low across at least two rising edges of ``clk``. Rows in
+   flight are dropped, the stream ``ready`` and ``valid`` outputs stay low, and
+   ``RUN`` and ``LAST_ERROR`` are cleared. The registers, ``COMMIT_ERROR`` and
+   the active configuration are kept, and the AXI4-Lite slave stays usable.
 #. Restart every stream source at a row boundary. Rows that were in flight
    must be sent again.
 #. Read ``STATUS`` until ``READY`` is set.
@@ -104,8 +108,11 @@ Restart after a core reset:
 
 Reconfiguration after an AXI reset:
 
-#. Assert ``axi_aresetn``. The registers return to their defaults,
-   ``CONFIG_VALID`` is cleared and the AXI channels are held not ready. Rows
+#. Hold ``axi_aresetn`` low across at least two rising edges of ``clk_axi``
+   (four ``clk`` cycles). The configuration registers return to their
+   defaults, ``CONFIG_VALID`` and ``COMMIT_ERROR`` are cleared, and the AXI
+   channels are held not ready. A request whose response has not been taken
+   when the reset acts is never answered, and the master must abandon it. Rows
    that have started finish with their own configuration, and no new row
    starts.
 #. After the release, write the whole configuration again and then

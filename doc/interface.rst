@@ -35,7 +35,7 @@ shows that clock's phase at the boundary.
    * - ``act_in_valid``, ``act_in_ready``
      - in, out
      - 1
-     - Activation stream handshake
+     - Activation (forward), output gradient ``dy`` (backward), handshake
    * - ``act_in_data``
      - in
      - 256
@@ -91,7 +91,8 @@ shows that clock's phase at the boundary.
    * - ``axi_phase``
      - out
      - 1
-     - High in the ``clk`` cycle that ends on a ``clk_axi`` rising edge
+     - High in exactly the ``clk`` cycles that end on a ``clk_axi`` rising
+       edge, also during a reset
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -111,10 +112,12 @@ transfer. Every ``ready`` and every output comes from a register.
 A data row is W/16 beats. In forward mode a beat is taken from ``act_in`` and
 ``res_in`` together; in backward mode from ``act_in``, ``res_in`` and
 ``sum_in`` together. A parameter row is W/8 beats on ``act_in`` alone: W gamma
-values, then W beta values, in element order. Rows are taken in order, and
-each data row produces W/16 beats on each output stream, in the same order.
-The two output streams are independent: one can run ahead of the other by the
-depth of its slack buffer. A parameter row produces no output.
+values, then W beta values, in element order. Gamma and beta stay, by element
+index, until the next parameter row, and a ``COMMIT`` does not change them.
+Rows are taken in order, and each data row produces W/16 beats on each output
+stream, in the same order. The two output streams are independent: one can
+run ahead of the other by the depth of its slack buffer. A parameter row
+produces no output.
 
 The ``_last`` inputs are checked against W. A beat whose ``_last`` disagrees
 with its position sets ``STATUS.LAST_ERROR``; the row still ends after W
@@ -129,12 +132,16 @@ Registers
 
 The registers are 32 bits wide at byte addresses; ``axi_wstrb`` must be all
 ones (a write with other strobes is ignored and answered ``SLVERR``). An
-address that is not listed answers ``SLVERR`` and reads 0.
+address that is not listed answers ``SLVERR`` and reads 0. Bits outside a
+register's fields read 0 and are ignored on writes. A write to ``STATUS`` is
+ignored and answered ``OKAY``.
 
 Configuration registers are staging registers. A write to ``CONTROL`` with
-``COMMIT`` set copies all of them at once into the active configuration, which
-every new row captures at its first beat. A register write therefore never
-changes a row that has started, and a row never sees half of an update.
+``COMMIT`` set copies all of them at once into the active configuration. A row
+captures the active configuration when it starts, which is when its first beat
+leaves the input port registers, before its second beat is transferred. A
+register write therefore never changes a row that has started, and a row never
+sees half of an update.
 
 .. list-table::
    :header-rows: 1
@@ -155,10 +162,13 @@ changes a row that has started, and a row never sees half of an update.
    * - 0x04
      - ``STATUS``
      - R
-     - 0
+     - 0x30 once the core is out of reset
      - Bit 0 ``CONFIG_VALID``, bit 1 ``RUN``, bit 2 ``LAST_ERROR``, bit 3
        ``COMMIT_ERROR``, bit 4 ``IDLE`` (no row in flight), bit 5 ``READY``
-       (the core domain is out of reset)
+       (the core domain is out of reset). A first beat held in the port
+       registers is not a row in flight. ``READY`` and ``IDLE`` are loaded on
+       the same ``clk`` edge, so with no row in flight every read that shows
+       ``READY`` also shows ``IDLE``
    * - 0x08
      - ``MODE``
      - RW
@@ -192,11 +202,13 @@ changes a row that has started, and a row never sees half of an update.
      - FP32 epsilon added to the variance
 
 ``COMMIT`` with a width that is not a multiple of 64 from 64 to 8,192 is
-refused: it sets ``COMMIT_ERROR`` and leaves the active configuration as it
-was. A ``CONTROL`` write is carried out in the order ``ERROR_CLEAR``,
-``COMMIT``, ``RUN_CLEAR``, ``RUN_SET``.
+refused and answered ``OKAY``. It sets ``COMMIT_ERROR``, which stays set until
+``ERROR_CLEAR``, also after a later ``COMMIT`` is accepted, and it leaves the
+active configuration as it was. A ``CONTROL`` write is carried out in the order
+``ERROR_CLEAR``, ``COMMIT``, ``RUN_CLEAR``, ``RUN_SET``.
 
-A row starts only while ``RUN`` and ``CONFIG_VALID`` are both set.
+A row starts only while ``RUN`` and ``CONFIG_VALID`` are both set. The port
+registers can take and hold a row's first beat while the row cannot start.
 
 Requests that meet
 ------------------
@@ -209,40 +221,70 @@ Requests that meet
    * - A write and a read of one address accepted in the same ``clk_axi`` cycle
      - The read returns the value from before the write
    * - A write channel and an address channel arriving in different cycles
-     - The write waits for both; the response follows in the next cycle
+     - The write waits for both channels and for any earlier response to be
+       taken, and takes effect at the edge that raises its ``axi_bvalid``. A
+       read accepted at that edge or before returns the old value, one
+       accepted after it the new value
    * - A register write while rows are in flight
      - Only the staging register changes
    * - ``COMMIT`` while rows are in flight
-     - Rows that have started keep their configuration; the next row uses the
-       new one. If the mode changes, the next row waits until no row is in
-       flight
+     - A row uses the new configuration if its first beat is transferred
+       after the handshake of the ``COMMIT``'s write response, the old one if
+       its second beat was transferred before the ``COMMIT``'s address and
+       data were accepted, and either one otherwise. If the mode changes, the
+       next row waits until no row is in flight
    * - A parameter row while rows are in flight
      - It waits until no row is in flight; the row after it waits until its
        values are stored
    * - ``_last`` against W
-     - W decides; a mismatch sets ``LAST_ERROR``
+     - W decides, and a mismatch sets ``LAST_ERROR``
+   * - ``ERROR_CLEAR`` after a beat with a mismatched ``_last`` has been
+       transferred and before its row has left
+     - ``LAST_ERROR`` may end set or clear. A mismatch in a beat transferred
+       after the clear's response sets it again
 
 Resets
 ------
 
 A reset of the core domain alone (``rst_n``) drops every row in flight, holds
-every stream ``ready`` and ``valid`` low, and clears ``RUN``. The AXI registers
-and the active configuration keep their values, and ``clk_axi`` keeps running.
-The stream ports stay closed until the reset has reached every lane and the
-lanes' return channels have drained, and then until software sets ``RUN``.
-Before that, software restarts every stream source at a row boundary, so that
-the streams resume aligned.
+every stream ``ready`` and ``valid`` low, and clears ``RUN`` and
+``LAST_ERROR``. The AXI registers, ``COMMIT_ERROR`` and the active
+configuration keep their values. The stream ports stay closed until the reset
+has reached every lane and the lanes' return channels have drained, and then
+until software sets ``RUN``. Before that, software restarts every stream source
+at a row boundary, so that the streams resume aligned.
 
-A reset of the AXI domain alone (``axi_aresetn``) returns the registers to
-their defaults, clears ``CONFIG_VALID`` and holds the AXI channels not ready.
-Rows in flight finish with their captured configuration. No new row starts
-until software has written the configuration and set ``COMMIT``.
+A reset of the AXI domain alone (``axi_aresetn``) returns the configuration
+registers to their defaults, clears ``CONFIG_VALID`` and ``COMMIT_ERROR``, and
+keeps ``RUN`` and ``LAST_ERROR``. Rows in flight finish with their captured
+configuration. No new row starts until software has written the configuration
+and set ``COMMIT``.
 
-At power-on both resets are asserted together. ``clk_axi`` stops while both are
-asserted, and the AXI domain stays in reset for four ``clk_axi`` rising edges
-after the clock restarts, so that it always starts from its defaults.
+Each pin is synchronized in its own domain and acts on the third rising edge of
+that domain's clock after the pin is asserted. For ``rst_n`` this is ``clk``.
+For ``axi_aresetn`` it is ``clk_axi``, within six ``clk`` edges, and this holds
+in a joint reset (both synchronized resets asserted at once) as well. Each pin
+must be held low across at least two rising edges of its own domain's clock
+(``clk`` for ``rst_n``, ``clk_axi`` for ``axi_aresetn``, which four ``clk``
+cycles always cover).
 
-Each reset is synchronized on both edges, so it acts on the third rising edge
-of ``clk`` after its pin is asserted. Until then, at power-on, the outputs
-hold whatever values the registers powered up with, and a stream sink must
-not take a beat before that edge.
+From the edge at which the AXI reset acts until the AXI domain leaves reset,
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low. A response that was waiting when the reset acted is
+therefore dropped, and none is given at the first ``clk_axi`` rising edge after
+the AXI domain leaves reset.
+
+``clk_axi`` keeps running through every reset: a core reset, an AXI reset, both
+together, and power-on. Two ``clk`` cycles after a joint reset ends, the
+divider is held low for one ``clk`` cycle, so that a ``clk_axi`` rising edge
+falls on the fifth rising edge of ``clk`` after both pins are released
+together. There ``clk_axi`` either keeps its phase or stays low for one extra
+``clk`` cycle. Its high phase is always one full ``clk`` cycle, and
+``axi_phase`` marks its rising edges throughout. After a joint reset, power-on
+included, the AXI domain stays in reset through the first four ``clk_axi``
+rising edges from that fifth ``clk`` edge, so that it always starts from its
+defaults.
+
+At power-on both resets are asserted together. Until a reset has acted, the
+outputs hold the values the registers powered up with, and a stream sink must
+not take a beat before the core reset has acted.
