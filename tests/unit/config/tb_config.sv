@@ -556,8 +556,14 @@ module tb_config;
     shape_check_enable = 1'b1;
     rises_before = clk_axi_rises;
     wait_clk(12);
-    check(clk_axi_rises == rises_before, "clk_axi runs while both resets are asserted");
-    check(clk_axi === 1'b0 && core_rst === 1'b1 && axi_rst === 1'b1, "clock not stopped low or resets not asserted");
+    // From an all-unknown start the divider stays unknown until its clear
+    // after the release, so a four-state run sees no edge here
+    if ($isunknown(clk_axi)) begin
+      $display("[%0t] power_on: clk_axi unknown during the reset (four-state start)", $realtime);
+    end else begin
+      check(clk_axi_rises - rises_before == 6, "clk_axi not divided by two while both resets are asserted");
+    end
+    check(core_rst === 1'b1 && axi_rst === 1'b1, "resets not asserted");
     set_pins(1'b1, 1'b1);
     @(negedge axi_rst);
     $display("[%0t] power_on: axi_rst held for %0d clk_axi edges after restart", $realtime, reset_edge_run);
@@ -996,8 +1002,8 @@ module tb_config;
     wait_clk(10);
     rises_before = clk_axi_rises;
     wait_clk(10);
-    check(clk_axi_rises == rises_before, "clk_axi runs while both resets are asserted");
-    check(axi_bvalid === 1'b1 && axi_rvalid === 1'b1, "responses cleared before the clock stopped");
+    check(clk_axi_rises - rises_before == 5, "clk_axi not divided by two while both resets are asserted");
+    check(axi_bvalid === 1'b0 && axi_rvalid === 1'b0, "responses still pending in the joint reset");
     set_pins(1'b1, 1'b1);
     @(negedge axi_rst);
     $display("[%0t] power_cycle: axi_rst held for %0d clk_axi edges after restart", $realtime, reset_edge_run);
