@@ -102,9 +102,7 @@
       "+test=replay",
       "+test=workload",
       "+test=sustained_512",
-      "+test=joint_reset",
-      "+test=axi_phase",
-      "+test=status_ready"
+      "+test=joint_reset"
     ]
   },
   "flow": {

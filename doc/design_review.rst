@@ -58,7 +58,7 @@ First review
      - The divider keeps running through every reset and is cleared
        synchronously for one cycle, two cycles after a reset of both domains
        together ends.
-     - ``core_reset`` (AXI accesses during the core reset), ``axi_phase``;
+     - ``core_reset`` (AXI accesses during the core reset), ``joint_reset``;
        four-state reset simulation
    * - R6
      - ``axi_aresetn`` falling 10 ps before the edge that captures a row's

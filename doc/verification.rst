@@ -54,7 +54,7 @@ as it goes and ends with a count of passes and failures.
        top and the lanes, and smoke runs with the real lanes against the model
    * - Top-level testbench
      - ``tb/run.sh``
-     - The fourteen runs below
+     - The twelve runs below
    * - Four-state reset
      - ``tests/reset_x/run.sh``
      - See below
@@ -138,20 +138,14 @@ in the testbench's own guide (*Top-level testbench*, kept with the bench).
      - R2
    * - ``joint_reset``
      - Two joint resets of 20 cycles with rows in flight and a write and a
-       read response waiting, each followed by a restart as at power-on
+       read response waiting, each followed by a restart as at power-on; a
+       core reset and an AXI reset alone; 24 core resets of 2 to 9 cycles with
+       no row in flight, each followed by ``STATUS`` reads back to back
      - AXI ready and valid outputs low through the reset until the AXI domain
-       answers, and no response completed after the release
-     - S1
-   * - ``axi_phase``
-     - Power-on, two joint resets of 20 cycles, a core reset and an AXI reset
-     - ``axi_phase`` alternates in every cycle, with one extra low cycle
-       allowed only after a joint reset
+       answers, and no response completed after the release; ``axi_phase``
+       alternates in every cycle, with one extra low cycle allowed only after
+       a joint reset; no read shows ``READY`` without ``IDLE``
      - R5, S1
-   * - ``status_ready``
-     - 24 core resets of 2 to 9 cycles with no row in flight, each followed by
-       ``STATUS`` reads back to back
-     - No read shows ``READY`` without ``IDLE``
-     - None
 
 The review cases are those of :doc:`design_review`. The changes after the
 reviews are covered by ``backpressure`` (writes before prefetch) and

@@ -1448,9 +1448,12 @@ module lnu_tb;
     status_expect(IDLE, 1'b1, "IDLE after the last row");
   endtask
 
+  // Joint resets with responses waiting, single-domain resets, then STATUS around READY's rise
   task automatic run_joint_reset();
     int first = next_restart(0);
     int second = next_restart(first + 1);
+    int third = next_restart(second + 1);
+    check_phase = 1'b1;
     power_on();
     play(0, first - 1);
     hold_responses(32'h0000_1111);
@@ -1460,26 +1463,26 @@ module lnu_tb;
     hold_responses(32'h0000_2222);
     wait_mid_traffic(first + 1, second, 1'b1);
     joint_reset(second, 1'b1);
-    play(second + 2, rows - 1);
+    play(second + 2, third - 1);
+    wait_outputs(third);
+    reset_each_domain();
+    status_rounds();
+    play(third, rows - 1);
+    wait_outputs(rows);
+    $display("cycle %0d: %0d joint resets kept the clk_axi phase, %0d added a low cycle", cycle, phase_kept,
+             phase_shifted);
+    if (phase_kept == 0 || phase_shifted == 0)
+      error("the joint resets did not end at both clk_axi phases");
   endtask
 
-  task automatic run_axi_phase();
-    check_phase = 1'b1;
-    power_on();
-
-    // Joint resets released at both clk_axi phases
-    joint_reset(-1, 1'b0);
-    joint_reset(-1, 1'b1);
-
-    // Core reset alone
+  // A core reset alone, then an AXI reset alone, with every row out
+  task automatic reset_each_domain();
     axi_wait_edge();
     rst_n = 1'b0;
     $display("cycle %0d: core reset for 7 cycles", cycle);
     ticks(7);
     rst_n = 1'b1;
     wait_ready();
-
-    // AXI reset alone
     axi_wait_edge();
     tick();
     axi_aresetn = 1'b0;
@@ -1489,17 +1492,10 @@ module lnu_tb;
     ticks(8);
     wait_ready();
     reset_register_model();
-
-    play(0, rows - 1);
-    wait_outputs(rows);
-    $display("cycle %0d: %0d joint resets kept the clk_axi phase, %0d added a low cycle", cycle, phase_kept,
-             phase_shifted);
-    if (phase_kept == 0 || phase_shifted == 0)
-      error("the joint resets did not end at both clk_axi phases");
   endtask
 
-  task automatic run_status_ready();
-    int restart = next_restart(0);
+  // Core resets of 2 to 9 cycles with no row in flight, STATUS read at varied clk_axi phases
+  task automatic status_rounds();
     bit ready_offsets [int];
     logic [31:0] status;
     int length;
@@ -1510,15 +1506,10 @@ module lnu_tb;
     int first_ready;
     int reads;
     int after;
-    power_on();
-    play(0, restart - 1);
-    wait_outputs(restart);
     ticks(20);
     status_expect(IDLE, 1'b1, "IDLE with every row out");
     inputs_closed = 1'b1;
     outputs_closed = 1'b1;
-
-    // Core resets of 2 to 9 cycles, started and read at varied clk_axi phases
     for (int round = 0; round < STATUS_ROUNDS; round++) begin
       length = 2 + round % 8;
       late = round / 8 % 2 == 1;
@@ -1563,12 +1554,9 @@ module lnu_tb;
     $display("cycle %0d: READY first read at %0d different cycles after the release", cycle, ready_offsets.num());
     if (ready_offsets.num() < 4)
       error($sformatf("READY was first read at only %0d different cycles after the release", ready_offsets.num()));
-
-    // Restart
     inputs_closed = 1'b0;
     outputs_closed = 1'b0;
     run_bit = 1'b0;
-    play(restart, rows - 1);
   endtask
 
   task automatic run_workload();
@@ -1661,8 +1649,6 @@ module lnu_tb;
       "workload": run_workload();
       "sustained_512": run_sustained_512();
       "joint_reset": run_joint_reset();
-      "axi_phase": run_axi_phase();
-      "status_ready": run_status_ready();
       default: error($sformatf("unknown run %s", test_name));
     endcase
 

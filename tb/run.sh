@@ -11,7 +11,7 @@ period=1.111
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(forward backward widths backpressure narrow_after_wide core_reset axi_reset registers replay workload sustained_512
-        joint_reset axi_phase status_ready)
+        joint_reset)
 fi
 mkdir -p "$build"
 

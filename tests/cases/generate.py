@@ -442,21 +442,8 @@ def joint_reset(run):
     run.data()
     run.data()
 
-
-def axi_phase(run):
-    run.set(mode=FORWARD, width=256, rate=3000, seed=0x0F0F0F0F12121212, step=50)
-    run.param()
-    run.data()
-    run.data()
-
-
-def status_ready(run):
+    # Restart after the single-domain and STATUS resets
     run.set(mode=BACKWARD, width=256, rate=20000, seed=0x7777000011112222, step=60)
-    run.param()
-    run.data()
-    run.data()
-
-    # Restart after the core resets
     run.restart()
     run.param()
     run.data()
@@ -546,7 +533,7 @@ def special_values(run):
 
 
 RUNS = [forward, backward, widths, backpressure, narrow_after_wide, core_reset, axi_reset, registers, replay,
-        workload, sustained_512, joint_reset, axi_phase, status_ready]
+        workload, sustained_512, joint_reset]
 
 
 def build(folder):
