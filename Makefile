@@ -330,11 +330,34 @@ flat-timing:
 	  $(FLAT_LANE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v \
 	  $(FLAT_LANE_RUN)/parasitics $(FLAT_TOP_RUN)/parasitics
 
-# Views for chip integration, from the routed top and lane
+# The top's views for the tile, from its final database: an abstract, a
+# timing model a corner (each in a session of its own) and each mode's SDC
+# with plain port delays at each corner
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) $(LANE_VIEWS) $(LANE)/views/lnu_lane_typical.lib
+define top_sdc
+	$(call stage,sdc-$(1)-$(2),$(TOP_ECO_ENV) MODE=$(1) CORNER=$(2),$(TOP)/final.odb,$(TOP_VIEWS)/lnu.$(1).$(2).sdc,flow/top_sdc.tcl,$(TOP_VIEW_INPUTS) constraints/lnu.$(1).sdc)
+endef
+.PHONY: top-views
+top-views: top-final lane-views
+	$(call stage,views-slow,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/final.odb,$(TOP_VIEWS)/lnu_slow.lib,flow/top_views.tcl,$(TOP_VIEW_INPUTS) flow/view_limits.tcl)
+	$(call stage,views-typical,$(TOP_ECO_ENV) CORNER=typical,$(TOP)/final.odb,$(TOP_VIEWS)/lnu_typical.lib,flow/top_views.tcl,$(TOP_VIEW_INPUTS) flow/view_limits.tcl)
+	$(call stage,views-fast,$(TOP_ECO_ENV) CORNER=fast,$(TOP)/final.odb,$(TOP_VIEWS)/lnu_fast.lib,flow/top_views.tcl,$(TOP_VIEW_INPUTS) flow/view_limits.tcl)
+	$(call top_sdc,func,slow)
+	$(call top_sdc,func,typical)
+	$(call top_sdc,func,fast)
+	$(call top_sdc,shift,slow)
+	$(call top_sdc,shift,typical)
+	$(call top_sdc,shift,fast)
+
+# Views for chip integration, from the routed top and lane and their
+# sign-off runs' extracted parasitics
 HANDOFF := build/handoff
-handoff: top-final lane-views
+handoff: top-views lane-views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/lnu $(HANDOFF)/lnu_lane
-	cp $(TOP)/final.gds $(TOP)/13_abutment.v $(TOP)/13_abutment.def constraints/lnu.func.sdc constraints/lnu.shift.sdc $(HANDOFF)/lnu/
+	cp $(TOP)/final.gds $(TOP)/13_abutment.v $(TOP)/13_abutment.def $(HANDOFF)/lnu/
+	cp $(TOP_VIEWS)/lnu.lef $(TOP_VIEWS)/lnu_*.lib $(TOP_VIEWS)/lnu.func.*.sdc $(TOP_VIEWS)/lnu.shift.*.sdc $(HANDOFF)/lnu/
 	cp $(LANE)/final.gds $(LANE)/12_eco.v $(LANE)/views/lnu_lane.lef $(LANE)/views/lnu_lane_*.lib $(HANDOFF)/lnu_lane/
 	cp constraints/lnu_lane.func.sdc constraints/lnu_lane.shift.sdc $(HANDOFF)/lnu_lane/
 	cp build/signoff/lnu/parasitics/*.spef $(HANDOFF)/lnu/

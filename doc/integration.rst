@@ -181,33 +181,44 @@ feeds each net at those points alone (``signoff/lnu.power.toml``, written by
 Hand-off views
 --------------
 
+``make handoff`` builds the views below from the final databases and the
+sign-off runs' extractions into ``build/handoff/lnu`` and
+``build/handoff/lnu_lane``. The tile places ``lnu`` as one hard block and
+needs only the first folder. The lane's views are there for a flat check.
+
 .. list-table::
    :header-rows: 1
 
    * - View
      - Use in the tile
-     - State
+     - File in ``build/handoff/lnu``
    * - GDS
      - Assembly
-     - Not built. The flow ends at placement and a trial global route
+     - ``final.gds``, with the lanes' layout merged in
    * - LEF
      - Placement and routing
-     - Lane abstract only (``make lane-abstract``), from the placed lane
+     - ``lnu.lef``, an abstract with the pins and the obstructions of every
+       routing layer that the block uses
    * - Liberty
      - Timing
-     - Lane only, slow and fast models from the placed lane before any clock
-       tree, with the clock insertion left out
+     - ``lnu_slow.lib``, ``lnu_typical.lib`` and ``lnu_fast.lib``, timing
+       models from the routed and extracted block, one corner each, with the
+       clock tree's insertion delay in the arcs and the test pins free
    * - Netlist
-     - Timing, gate simulation, LVS
-     - Synthesized netlists only (``1_synth.v``), before scan
+     - Gate simulation, LVS, flat timing
+     - ``13_abutment.v``, the routed top with the lanes as instances, and its
+       DEF ``13_abutment.def``
    * - SPEF
-     - Timing
-     - Not built
+     - Flat timing
+     - One file a corner from the sign-off extraction
    * - SDC
-     - Timing
-     - The constraints the block is closed with (``constraints/``). No
-       hand-off SDC is written yet
+     - Timing of the block alone
+     - ``lnu.func.CORNER.sdc`` and ``lnu.shift.CORNER.sdc``: the constraints
+       that the block is closed with, each port delay moved from the
+       registers' mean clock arrival to the clock's ideal edge at that corner,
+       so that a timing tool reads them without the sign-off command's
+       procedures
 
-The Makefile is to build every view of ``lnu`` for the tile. The fakeram SRAM
-macros have typical views only, so every timing, power and supply figure that
-rests on them, including those in the views above, is an estimate.
+The fakeram SRAM macros have typical views only, so every timing, power and
+supply figure that rests on them, including those in the views above, is an
+estimate.
