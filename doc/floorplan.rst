@@ -9,8 +9,9 @@ plain channel between the rows carries the clock trunk and the lanes' clock,
 scan and lane-number pins, and a narrow strip at the east end takes the clock
 entry and the ties of the far lanes' east inputs.
 
-The RTL is frozen at commit ``2d0cdc3``, and the figures below are those of
-the frozen RTL. The lane's floorplan takes the frozen outline
+The RTL was frozen at commit ``2d0cdc3``, and the figures below are those of
+the frozen RTL. The top's RTL change at ``b0d6faf`` adds a few registers to
+the clocking and status logic and leaves both outlines as they are. The lane's floorplan takes the frozen outline
 (``frozen_outline`` in the lane's settings) and only reports the outline
 that the current netlist would give. The netlist synthesized with the
 array-mapping hook would need 194.4 x 216.54 um at 54%, and fills the frozen

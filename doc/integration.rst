@@ -203,7 +203,10 @@ needs only the first folder. The lane's views are there for a flat check.
      - Timing
      - ``lnu_slow.lib``, ``lnu_typical.lib`` and ``lnu_fast.lib``, timing
        models from the routed and extracted block, one corner each, with the
-       clock tree's insertion delay in the arcs and the test pins free
+       clock tree's insertion delay in the arcs and the test pins free. The
+       AXI4-Lite ports have no arcs in them, since ``clk_axi`` is made inside
+       the block and the model writer takes no generated clock, so those
+       ports are timed only from the netlist with the SDC
    * - Netlist
      - Gate simulation, LVS, flat timing
      - ``13_abutment.v``, the routed top with the lanes as instances, and its

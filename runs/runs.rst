@@ -308,3 +308,23 @@ worst hold slack before any clock tree or hold repair.
      - 0
      - 
      - 
+   * - :doc:`020_reset_mend_rebuild`
+     - ``2d0cdc3`` RTL, lane flow of ``96bbe6c``
+     - lane
+     - rebuilt from an empty build folder on a new machine; sign-off OPEN on size alone; scan shift 2 of 2, layout check 5 of 5
+     - +26.4 (sign-off, SS)
+     - 
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0 (88 of 440 windows)
+     - 15,202
+   * - :doc:`020_reset_mend_rebuild`
+     - ``b0d6faf`` RTL, flow of ``e6370eb``, ECOs of ``a9f3f4c``
+     - top
+     - from synthesis through detailed route (0 violations, 800.9 mm) and the ECO sessions
+     - -33.5 (global route, SS, after repair)
+     - -284.5
+     - 
+     - 0
+     - 
+     - 
