@@ -202,8 +202,17 @@ The top
        the extracted repair; setup -18.1 ps against the 40 ps margin before
        repair and -13.0 ps after (4 endpoints, the stream gates'
        enables); 18 hold buffers; 159 new or resized cells, 367 Vt swaps
-       in place
+       in place; route clean at the first attempt
      - 31.4
+   * - ECO, fast corner
+     - 2 signal pins over 300 ps on the extracted wires, 0 after one
+       BUFx24 for 2 far pins; hold -32.2 ps at FF before repair at 1,435
+       endpoints (the clock-cell swap of the first session slows the early
+       subtrees), 2,611 and then 70 hold buffers; 2,682 new or resized cells
+       (227 moved off the die's edge), 5,300 nets to reroute; route attempt
+       1 stopped on DRT-1231 (``u_row_stats/u_second_add/u_increment_high/
+       _72_/B``), attempt 2 with 36 more nets' wires dropped was clean
+     - 52.8
 
 .. image:: pictures/top_route_020.png
 
@@ -211,14 +220,16 @@ The top
 logic and ports, the channel's routing, and the eight lanes as their
 abstracts.*
 
-The fast-corner and the second slow-corner ECO sessions, the abutment
-wires and the GDS were running when this was written.
+The second slow-corner ECO session was running when the machine was
+replaced, and the build folder went with it: the run ends here. Run 021
+builds both levels again from committed files.
 
 What was not run
 ----------------
 
-The top's sign-off, its own checks (scan shift, top layout, flat timing),
-``make top-views`` and ``make handoff`` on the final database have not run.
+The top's second slow-corner ECO session did not finish, so no GDS of
+the top was made; its sign-off, its own checks (scan shift, top layout,
+flat timing), ``make top-views`` and ``make handoff`` did not run.
 ``flow/top_views.tcl`` ran once on the top's global-route database (in a
 scratch folder): its abstract LEF holds the 1,450 pins and the supply pins,
 and its slow-corner model has arcs for every port but the AXI4-Lite ones,

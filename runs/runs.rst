@@ -321,7 +321,7 @@ worst hold slack before any clock tree or hold repair.
    * - :doc:`020_reset_mend_rebuild`
      - ``b0d6faf`` RTL, flow of ``e6370eb``, ECOs of ``a9f3f4c``
      - top
-     - from synthesis through detailed route (0 violations, 800.9 mm) and the ECO sessions
+     - from synthesis through detailed route (0 violations, 800.9 mm) and two of the three ECO sessions; the machine was replaced during the third, so no GDS or sign-off
      - -33.5 (global route, SS, after repair)
      - -284.5
      - 
