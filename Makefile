@@ -216,9 +216,12 @@ top-hold: top-cts
 top-global-route: top-hold
 	$(call stage,global-route,$(TOP_BACKEND_ENV),$(TOP)/9_hold.odb,$(TOP)/10_global_route.odb,flow/top_global_route.tcl,$(TOP_BACKEND) flow/global_route.tcl)
 
-# The top's detailed route and ECO run on eight threads, like the lane's
+# The top's detailed route and ECO run on a thread count of their own,
+# whatever NUM_CORES is, so that they repeat exactly; twelve, since the
+# lane's sign-off has ended by the time they start
+TOP_ROUTE_THREADS ?= 12
 top-detail-route: top-global-route
-	$(call stage_at,8,detail-route,$(TOP_BACKEND_ENV),$(TOP)/10_global_route.odb,$(TOP)/11_route.odb,flow/detail_route.tcl,$(TOP_BACKEND) $(TOP)/10_global_route.guide)
+	$(call stage_at,$(TOP_ROUTE_THREADS),detail-route,$(TOP_BACKEND_ENV),$(TOP)/10_global_route.odb,$(TOP)/11_route.odb,flow/detail_route.tcl,$(TOP_BACKEND) $(TOP)/10_global_route.guide)
 
 # Timing ECO on the routed top against the routed lane's views, one corner a
 # session: slew, setup and hold at the slow corner, then slew and hold at the
@@ -236,9 +239,9 @@ TOP_ECO := $(TOP_SETTINGS) flow/lnu/backend.tcl flow/repair.tcl flow/eco.tcl $(T
 TOP_ECO_ENV := $(TOP_ENV) LANE_ABSTRACT=$(LANE)/views
 .PHONY: top-eco
 top-eco: top-detail-route lane-views
-	$(call stage_at,8,eco-slow,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/11_route.odb,$(TOP)/12_eco_slow.odb,flow/top_eco_first.tcl,$(TOP_ECO) flow/top_eco.tcl)
-	$(call stage_at,8,eco-fast,$(TOP_ECO_ENV) CORNER=fast,$(TOP)/12_eco_slow.odb,$(TOP)/12_eco.odb,flow/top_eco.tcl,$(TOP_ECO))
-	$(call stage_at,8,eco-slow-again,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/12_eco.odb,$(TOP)/12_eco_again.odb,flow/top_eco.tcl,$(TOP_ECO))
+	$(call stage_at,$(TOP_ROUTE_THREADS),eco-slow,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/11_route.odb,$(TOP)/12_eco_slow.odb,flow/top_eco_first.tcl,$(TOP_ECO) flow/top_eco.tcl)
+	$(call stage_at,$(TOP_ROUTE_THREADS),eco-fast,$(TOP_ECO_ENV) CORNER=fast,$(TOP)/12_eco_slow.odb,$(TOP)/12_eco.odb,flow/top_eco.tcl,$(TOP_ECO))
+	$(call stage_at,$(TOP_ROUTE_THREADS),eco-slow-again,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/12_eco.odb,$(TOP)/12_eco_again.odb,flow/top_eco.tcl,$(TOP_ECO))
 
 # A short wire across each pair of abutted lane pins, whose nets the router
 # leaves without one, so that they carry extracted parasitics
