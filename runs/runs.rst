@@ -328,3 +328,23 @@ worst hold slack before any clock tree or hold repair.
      - 0
      - 
      - 
+   * - :doc:`021_new_machine_signoff`
+     - ``2d0cdc3`` RTL, lane flow of ``96bbe6c``
+     - lane
+     - rebuilt again on a new machine; sign-off OPEN on size alone (28 passed, record 17 of 17); scan shift 2 of 2, lane-bus 33 of 33, layout check 5 of 5
+     - +24.8 (sign-off, SS)
+     - 
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0 (88 of 440 windows)
+     - 15,204
+   * - :doc:`021_new_machine_signoff`
+     - ``b0d6faf`` RTL, flow of ``bd1c2c7``
+     - top
+     - from synthesis through global route (overflow 0, 933.4 mm); later stages running
+     - -48.1 (global route, SS, after repair)
+     - -217.2
+     - 
+     - 0
+     - 
+     - 

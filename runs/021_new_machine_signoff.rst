@@ -1,0 +1,147 @@
+Both levels again on a new machine, through the top's sign-off
+===============================================================
+
+The machine of run 020 was replaced during the top's third ECO session,
+and its build folder went with it. This run builds both levels again from
+committed files in an empty build folder, with the RTL of run 020 (the
+top's of ``b0d6faf``, the lane's of ``2d0cdc3``) and the flow of
+``bd1c2c7``, which differs from run 020's only in the thread count of the
+top's detailed route and ECO sessions (12 in place of 8). One make ran at a
+time in the build folder for each level, all at ``NUM_CORES=6``:
+
+::
+
+   make lane-abstract NUM_CORES=6
+   make top-synth NUM_CORES=6                      # beside the lane's synthesis
+   make lane-views NUM_CORES=6                     # the lane's back end and views
+   make top-place NUM_CORES=6 -o lane-abstract     # beside it
+   signoff run signoff/lnu_lane.toml -j 6 --out build/signoff/lnu_lane
+   make top-final NUM_CORES=6 -o lane-views -o lane-final -o lane-abstract
+
+The ``-o`` arguments keep a top make from reaching the lane's stages, which
+another make had built or was building.
+
+The lane
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Minutes
+   * - synthesis
+     - as in run 020 (same RTL and script)
+     - 5.4
+   * - floorplan to detailed placement
+     - 
+     - 8.4
+   * - clock tree
+     - beside the top's placement
+     - 9.5
+   * - global route
+     - overflow 0, 867.0 mm; setup -5.4 ps at SS before repair
+     - 20.0
+   * - detailed route
+     - 0 violations
+     - 45.4
+   * - ECO
+     - 167 of 1,083 clock cells above late subtrees swapped to SLVT, 20
+       buffers for slew, 215 hold buffers; 235 new or resized cells (19
+       moved off the die's edge), 454 nets rerouted, route clean at the
+       first attempt; its own timing after repair: setup +24.5 ps at SS,
+       hold +10.0 ps at FF; 694.7 mm
+     - 29.2
+   * - GDS and views
+     - one timing view a corner, each in a session of its own
+     - 4.2
+
+Sign-off (``signoff run signoff/lnu_lane.toml -j 6``, beside the top's
+tree, hold and global-route stages, 53 minutes):
+
+::
+
+   SIGNOFF OPEN lnu_lane (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 020
+     - Run 021
+   * - setup, SS
+     - +26.4 ps
+     - +24.8 ps
+   * - hold, FF
+     - +9.5 ps
+     - +9.0 ps
+   * - port registers from the mean (limit 55.5 ps)
+     - 34.2 ps
+     - 37.4 ps
+   * - clock insertion and skew, SS
+     - 399.8 ps, 116.2 ps
+     - 401.8 ps, 115.8 ps
+   * - clock-pin slew, TT
+     - 47.9 ps
+     - 49.4 ps
+   * - IR drop
+     - 0.478%
+     - 0.478%
+   * - DRC (88 of 440 windows)
+     - 0
+     - 0
+   * - wire
+     - 694.7 mm
+     - 694.7 mm
+   * - power
+     - 85.7 mW
+     - 85.7 mW
+   * - mutants (all, control)
+     - 86.7%, 95%
+     - 86.7%, 95%
+
+The record check passes 17 of 17 items against ``runs/signoff.csv``.
+
+The own checks on the routed lane: scan shift 2 of 2 chains (5,589 and
+5,590 flops, 3 of 3 items), the lane-bus check 33 of 33 items, and the
+layout check 5 of 5 (utilization 50.0%, SLVT 25.8% of 115,427 cells, no
+wire above M6).
+
+The top
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Minutes
+   * - synthesis
+     - 53,074 cells, as in run 020
+     - 2.3
+   * - floorplan to detailed placement
+     - setup -20.4 ps at SS with ideal clocks, as in run 020; floorplan
+       check 39 of 41, failing the two items of the south row's 12 nm lift
+     - 9.9
+   * - clock tree
+     - 34 trunk nets under the 0.16 um rule; setup met after repair
+     - 10.1
+   * - hold, fast then slow
+     - 10,267 and 729 hold buffers at FF, 1 at SS, as in run 020; setup
+       -205.1 ps at SS after them
+     - 7.6 and 6.0
+   * - global route
+     - overflow 0, 933.4 mm (run 020: 932.8 mm); setup -233.4 ps at SS
+       before repair and -48.1 ps after (run 020: -213.7 and -33.5 ps);
+       5 pins left over 320 ps, four of them the test enables of
+       ``u_outport``'s stream gate copies
+     - 36.0
+
+The top's detailed route and the stages after it were running when this
+was written.
+
+What was not run
+----------------
+
+The top's sign-off, its own checks (scan shift, top layout, flat timing),
+``make top-views`` and ``make handoff`` have not run on run 021's top.

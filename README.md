@@ -16,24 +16,26 @@ reciprocal root and the AXI4-Lite registers.
 west column's logic and ports, the channel's routing, and the eight lanes as
 their abstracts.*
 
-**Status: not signed off.** The figures below come from run 020
-(`runs/020_reset_mend_rebuild.rst`) unless a row names another run. Run 020
-rebuilt both levels from committed files in an empty build folder on a new
-machine, with the top's RTL of `b0d6faf` (the clock divider runs through
-every reset, and `STATUS.READY` loads with `IDLE`) and the lane's RTL of
-`2d0cdc3`, which the outlines are derived from.
+**Status: not signed off.** The figures below come from run 021
+(`runs/021_new_machine_signoff.rst`) unless a row names another run. Run 021
+built both levels again from committed files in an empty build folder on a
+new machine (run 020's machine was replaced before its top was finished),
+with the top's RTL of `b0d6faf` (the clock divider runs through every
+reset, and `STATUS.READY` loads with `IDLE`), the lane's RTL of `2d0cdc3`,
+which the outlines are derived from, and the flow of `bd1c2c7`.
 
 - Lane (lane flow of `96bbe6c`): SIGNOFF OPEN, open on size alone
   (97,759 logic cells against 78,000, an estimate that is never padded or
-  cut). 28 checks pass, among them slack (setup +26.4 ps at SS, hold
-  +9.5 ps at FF), clocks (port registers within 34.2 ps of the mean
-  arrival, clock-pin slew 47.9 ps at TT), ir (0.478%), drc (88 of 440
-  windows), lvs, rtl, equiv, gatesim and mutants; power 85.7 mW on the
-  sustained workload.
-- Top (flow of `e6370eb`, ECOs with `flow/top_eco.tcl` of `a9f3f4c`):
-  global route with no overflow (932.8 mm, setup -213.7 ps at SS before
-  repair and -33.5 ps after) and detailed route with no violation after 21
-  passes (800.9 mm). Its three ECO sessions, abutment wires and GDS, its sign-off and the own checks on it are described in the run record as far as they ran; the first slow-corner ECO session routed clean at its first attempt.
+  cut). 28 checks pass, among them slack (setup +24.8 ps at SS, hold
+  +9.0 ps at FF), clocks (port registers within 37.4 ps of the mean
+  arrival, clock-pin slew 49.4 ps at TT), ir (0.478%), drc (88 of 440
+  windows), lvs, rtl, equiv, gatesim, mutants and record; power 85.7 mW
+  on the sustained workload. Scan shift 2 of 2 chains, lane-bus check 33
+  of 33, layout check 5 of 5.
+- Top: global route with no overflow (933.4 mm, setup -233.4 ps at SS
+  before repair and -48.1 ps after). Its detailed route, three ECO sessions, abutment wires and GDS were
+  running when this was written; no top of the current RTL has been signed
+  off.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `c7413f4` in
   34 min 24 s, exit status 0.
 
@@ -41,7 +43,7 @@ every reset, and `STATUS.READY` loads with `IDLE`) and the lane's RTL of
 
 | Level | Verdict | Items that fail or stay open | Run, commit |
 |---|---|---|---|
-| `lnu_lane` | SIGNOFF OPEN | open: size (97,759 logic cells against 78,000). 28 checks pass: slack (setup +26.4 ps at SS, hold +9.5 ps at FF), clocks (port registers within 34.2 ps of the mean, clock-pin slew 47.9 ps at TT), electrical, ir (0.478% against 0.5%), drc (88 of 440 windows), lvs, routing, rtl, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (85.7 mW) and the rest | run 020, lane flow of `96bbe6c` |
+| `lnu_lane` | SIGNOFF OPEN | open: size (97,759 logic cells against 78,000). 28 checks pass: slack (setup +24.8 ps at SS, hold +9.0 ps at FF), clocks (port registers within 37.4 ps of the mean, clock-pin slew 49.4 ps at TT), electrical, ir (0.478% against 0.5%), drc (88 of 440 windows), lvs, routing, rtl, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (85.7 mW), record and the rest | run 021, lane flow of `96bbe6c` |
 | `lnu` | not judged in run 020 | the RTL changed at `b0d6faf`, so no earlier sign-off stands for it; run 017 (old RTL, partial sign-off) was open on slack (setup -93.6 ps at SS), clocks (port registers 68.6 ps from the mean at SS) and electrical; run 019 read 2 DRC markers on run 017's layout | run 020 |
 
 `signoff/pending` lists every open item with its figure and cause.
@@ -50,30 +52,30 @@ every reset, and `STATUS.READY` loads with `IDLE`) and the lane's RTL of
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, 8,192-wide rows | 1,024 cycles a row | 1,024 (sign-off bench) | run 020, `b0d6faf` |
-| Narrow rows | the longer of 81 cycles and W/8 | 81 cycles a row at W = 512 (sign-off bench) | run 020, `b0d6faf` |
+| Sustained throughput, 8,192-wide rows | 1,024 cycles a row | 1,024 (sign-off bench of the lane) | run 021 |
+| Narrow rows | the longer of 81 cycles and W/8 | 81 cycles a row at W = 512 (sign-off bench of the lane) | run 021 |
 | Testbench on the RTL | every run passes | 12 of 12 runs; sign-off's bench 15 of 15 items (top), 13 of 13 (lane) | `9657cec` |
-| Coverage | 90% of lines and branches | top passes (3 of 3 items), lane 100% and 98.8% | `9657cec`, run 020 |
-| Mutants caught | 26 of 30 and 14 of 20 | passes at both levels (lane 86.7%, control 95%) | `9657cec`, run 020 |
+| Coverage | 90% of lines and branches | top passes (3 of 3 items, `9657cec`), lane 100% and 98.8% (run 021) | `9657cec`, run 021 |
+| Mutants caught | 26 of 30 and 14 of 20 | passes at both levels (top at `9657cec`; lane 86.7%, control 95%, run 021) | `9657cec`, run 021 |
 | Joint reset, `axi_phase`, `STATUS` after a core reset | as the interface states | `joint_reset` passes; it fails on the RTL before `b0d6faf` | `9657cec` |
 | Control outputs known after reset | every case | 3 of 3 (four-state simulation) | `b0d6faf` |
-| Lane-bus latency of every lane | equal in all lanes | 33 of 33 items, 4 cycles in and 4 out | run 020 |
-| Scan shift through every chain | every chain | lane 2 of 2 on the routed lane; top: 8 of 8 chains on run 017's routed top (run 019) | run 020 |
-| Lane size | 78,000 logic cells (1.5 x 52,000) | 97,759 (105,833 cells) | run 020 |
+| Lane-bus latency of every lane | equal in all lanes | 33 of 33 items, 4 cycles in and 4 out | run 021 |
+| Scan shift through every chain | every chain | lane 2 of 2 on the routed lane (run 021); top: 8 of 8 chains on run 017's routed top (run 019) | run 021 |
+| Lane size | 78,000 logic cells (1.5 x 52,000) | 97,759 (105,833 cells) | run 021 |
 | Top size | 48,000 logic cells (1.5 x 32,000) | 53,074 cells from synthesis; the sign-off size check has not run on it | run 020, `b0d6faf` |
-| Lane setup at SS and hold, routed and extracted | met | setup +26.4 ps at SS, hold +9.5 ps at FF | run 020 |
-| Lane port registers from the mean clock arrival | 55.5 ps at every corner | 34.2 ps | run 020 |
-| Lane clock-pin slew at TT | 60 ps | 47.9 ps | run 020 |
-| Lane detailed route | no violations | 0, 694.7 mm; the ECO's route clean at the first attempt | run 020 |
-| Lane IR drop | 0.5% share | 0.478% | run 020 |
-| Lane DRC and LVS | clean | DRC 0 on 88 of 440 windows; LVS passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 020 |
-| Lane power on the sustained workload | stated in the specification | 85.7 mW | run 020 |
-| Lane layout check | every item | 5 of 5 (utilization 50.0%, SLVT 25.8% of 115,393 cells, nothing above M6) | run 020 |
-| Top floorplan check | every item | 39 of 41: the south lanes off the core's south edge and the middle channel 8.088 um against 8.1 um, both from the south row's 12 nm lift | run 020 |
-| Top global route | no overflow, timing nearly met | overflow 0, 932.8 mm; setup -213.7 ps at SS before repair, -33.5 ps after | run 020 |
+| Lane setup at SS and hold, routed and extracted | met | setup +24.8 ps at SS, hold +9.0 ps at FF | run 021 |
+| Lane port registers from the mean clock arrival | 55.5 ps at every corner | 37.4 ps | run 021 |
+| Lane clock-pin slew at TT | 60 ps | 49.4 ps | run 021 |
+| Lane detailed route | no violations | 0, 694.7 mm; the ECO's route clean at the first attempt | run 021 |
+| Lane IR drop | 0.5% share | 0.478% | run 021 |
+| Lane DRC and LVS | clean | DRC 0 on 88 of 440 windows; LVS passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 021 |
+| Lane power on the sustained workload | stated in the specification | 85.7 mW | run 021 |
+| Lane layout check | every item | 5 of 5 (utilization 50.0%, SLVT 25.8% of 115,427 cells, nothing above M6) | run 021 |
+| Top floorplan check | every item | 39 of 41: the south lanes off the core's south edge and the middle channel 8.088 um against 8.1 um, both from the south row's 12 nm lift | run 021 |
+| Top global route | no overflow, timing nearly met | overflow 0, 933.4 mm; setup -233.4 ps at SS before repair, -48.1 ps after | run 021 |
 | Top detailed route | no violations | 0 after 21 passes (30,899 after the first), 800.9 mm | run 020 |
-| Top setup and hold, sign-off | met | run 017: setup -93.6 ps at SS (7 endpoints), hold met (+3.0 ps at FF) | run 017: setup -93.6 ps at SS (7 endpoints), hold met (+3.0 ps at FF)_RUN |
-| Top port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 68.6 ps at SS; run 020, first ECO session's own timing after its clock-cell swap: 86.5 ps at SS (38 early) | run 017: 68.6 ps at SS; run 020, first ECO session's own timing after its clock-cell swap: 86.5 ps at SS (38 early)_RUN |
+| Top setup and hold, sign-off | met | run 017: setup -93.6 ps at SS (7 endpoints), hold met (+3.0 ps at FF) | run 017 |
+| Top port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 68.6 ps at SS; run 020, first ECO session's own timing after its clock-cell swap: 86.5 ps at SS (38 early) | runs 017 and 020 |
 | Top clock-pin slew at TT | 60 ps | run 017: 34.8 ps | run 017 |
 | Top IR drop | 1.5% share | run 017: 1.28% (VDD), 1.42% (VSS) | run 017, `22e3136` grid |
 | Top DRC | no violation | run 019 on run 017's layout: 2 markers of M6.W.3 at one trunk jog (756 of 3,780 windows); the trunk rule is 0.16 um wide since `e6370eb`, not yet checked | run 019 |
@@ -82,7 +84,7 @@ every reset, and `STATUS.READY` loads with `IDLE`) and the lane's RTL of
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
 | Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | flat, run 015: 1,158.5 ps at SS, 919.7 ps at TT, 784.5 ps at FF (AXI 936.3 ps at SS) | run 015, `flow/flat_timing.sh` |
 | Clock skew across both levels | 100 ps | flat, run 015: 478.3 ps at SS | run 015, `flow/flat_timing.sh` |
-| SLVT share | at most 28% of cells | lane 25.8%; top 20.9% of 74,250 cells (run 017) | run 020 |
+| SLVT share | at most 28% of cells | lane 25.8%; top 20.9% of 74,250 cells (run 017) | runs 021 and 017 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of `lnu` | `make top-views` and `make handoff` have not run on a final database; the timing model and abstract were written once from the global-route database, and the AXI4-Lite ports have no arcs in the model | `c7413f4` |
 
 ## What is closed and what is open
@@ -106,7 +108,7 @@ Closed:
 - The flow's stages at both levels from synthesis to GDS, the lane's views
   for the top (one Liberty view a corner, each in a session of its own),
   `make signoff`, `make top-views` and `make handoff`.
-- The lane, rebuilt from committed files on a new machine (run 020):
+- The lane, rebuilt from committed files on a new machine (run 021):
   SIGNOFF OPEN on size alone.
 - The project's own checks, each seen to fail on a bad input: scan shift
   simulation (`tests/scan`), lane-bus latency (`tests/lane_bus`), the routed
