@@ -136,9 +136,34 @@ The top
        5 pins left over 320 ps, four of them the test enables of
        ``u_outport``'s stream gate copies
      - 36.0
+   * - detailed route, 12 threads
+     - 30,633 violations after the first pass, 0 after 21 passes; 801.3 mm
+       (run 020 at 8 threads: 30,899, 21 passes, 800.9 mm, 50.7 minutes)
+     - 54.5
+   * - ECO, slow corner, first session
+     - port registers: 95 early by more than 55.5 ps, the worst 108.6 ps
+       from the mean of 898.2 ps; 266 of 1,715 clock cells above early
+       subtrees swapped to RVT (17 above a clock's source kept), then 2
+       early, the worst 72.2 ps from the mean of 902.9 ps; 62 slew
+       violations, 42 signal pins over 300 ps on the extracted wires and
+       14 after the repair; setup -28.1 ps at SS after the slew repair and
+       -22.9 ps after the setup repair (RSZ-0062: not all repaired, the
+       margin being 40 ps); 31 hold buffers; 133 new or resized cells, 288
+       Vt swaps in place, 249 nets to reroute; route attempts 1 to 4 stopped on
+       DRT-1231 at one untouched pin each (the scan enables of
+       ``u_outport/g_slot[10].res_half[93]``, ``u_row_stats/mul_y[15]`` and
+       ``u_res_port/data[160]``, the data pin of
+       ``u_outport/g_slot[4].res_half[52]``), attempt 5, with 199 more
+       nets' wires dropped, was clean (the script allows 6)
+     - 46.3
 
-The top's detailed route and the stages after it were running when this
-was written.
+.. image:: pictures/top_route_021.png
+
+*The top after detailed routing (run 021), M2 to M5: the west column's
+logic and ports, the channel's routing, and the eight lanes as their
+abstracts.*
+
+TOP_LATER
 
 What was not run
 ----------------

@@ -10,9 +10,9 @@ hardened lane partitions (`lnu_lane`, ten SRAMs each) and a top level (`lnu`)
 that holds the stream ports, the row controller, the statistics reduction, the
 reciprocal root and the AXI4-Lite registers.
 
-![Top level after detailed routing](runs/pictures/top_route_020.png)
+![Top level after detailed routing](runs/pictures/top_route_021.png)
 
-*The top after detailed routing (run 020, RTL of `b0d6faf`), M2 to M5: the
+*The top after detailed routing (run 021, RTL of `b0d6faf`), M2 to M5: the
 west column's logic and ports, the channel's routing, and the eight lanes as
 their abstracts.*
 
@@ -33,9 +33,11 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
   on the sustained workload. Scan shift 2 of 2 chains, lane-bus check 33
   of 33, layout check 5 of 5.
 - Top: global route with no overflow (933.4 mm, setup -233.4 ps at SS
-  before repair and -48.1 ps after). Its detailed route, three ECO sessions, abutment wires and GDS were
-  running when this was written; no top of the current RTL has been signed
-  off.
+  before repair and -48.1 ps after), detailed route with no violation
+  after 21 passes (801.3 mm), and the first slow-corner ECO session (port
+  registers within 72.2 ps of the mean by its own timing, setup -22.9 ps
+  at SS; its route clean at the fifth attempt). TOP_NOW No top of the
+  current RTL has been signed off.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `c7413f4` in
   34 min 24 s, exit status 0.
 
@@ -44,7 +46,7 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Level | Verdict | Items that fail or stay open | Run, commit |
 |---|---|---|---|
 | `lnu_lane` | SIGNOFF OPEN | open: size (97,759 logic cells against 78,000). 28 checks pass: slack (setup +24.8 ps at SS, hold +9.0 ps at FF), clocks (port registers within 37.4 ps of the mean, clock-pin slew 49.4 ps at TT), electrical, ir (0.478% against 0.5%), drc (88 of 440 windows), lvs, routing, rtl, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (85.7 mW), record and the rest | run 021, lane flow of `96bbe6c` |
-| `lnu` | not judged in run 020 | the RTL changed at `b0d6faf`, so no earlier sign-off stands for it; run 017 (old RTL, partial sign-off) was open on slack (setup -93.6 ps at SS), clocks (port registers 68.6 ps from the mean at SS) and electrical; run 019 read 2 DRC markers on run 017's layout | run 020 |
+| `lnu` | not judged in run 021 | the RTL changed at `b0d6faf`, so no earlier sign-off stands for it; run 017 (old RTL, partial sign-off) was open on slack (setup -93.6 ps at SS), clocks (port registers 68.6 ps from the mean at SS) and electrical; run 019 read 2 DRC markers on run 017's layout | run 021 |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -62,7 +64,7 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Lane-bus latency of every lane | equal in all lanes | 33 of 33 items, 4 cycles in and 4 out | run 021 |
 | Scan shift through every chain | every chain | lane 2 of 2 on the routed lane (run 021); top: 8 of 8 chains on run 017's routed top (run 019) | run 021 |
 | Lane size | 78,000 logic cells (1.5 x 52,000) | 97,759 (105,833 cells) | run 021 |
-| Top size | 48,000 logic cells (1.5 x 32,000) | 53,074 cells from synthesis; the sign-off size check has not run on it | run 020, `b0d6faf` |
+| Top size | 48,000 logic cells (1.5 x 32,000) | 53,074 cells from synthesis; the sign-off size check has not run on it | run 021, `b0d6faf` |
 | Lane setup at SS and hold, routed and extracted | met | setup +24.8 ps at SS, hold +9.0 ps at FF | run 021 |
 | Lane port registers from the mean clock arrival | 55.5 ps at every corner | 37.4 ps | run 021 |
 | Lane clock-pin slew at TT | 60 ps | 49.4 ps | run 021 |
@@ -73,9 +75,9 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Lane layout check | every item | 5 of 5 (utilization 50.0%, SLVT 25.8% of 115,427 cells, nothing above M6) | run 021 |
 | Top floorplan check | every item | 39 of 41: the south lanes off the core's south edge and the middle channel 8.088 um against 8.1 um, both from the south row's 12 nm lift | run 021 |
 | Top global route | no overflow, timing nearly met | overflow 0, 933.4 mm; setup -233.4 ps at SS before repair, -48.1 ps after | run 021 |
-| Top detailed route | no violations | 0 after 21 passes (30,899 after the first), 800.9 mm | run 020 |
+| Top detailed route | no violations | 0 after 21 passes (30,633 after the first), 801.3 mm | run 021 |
 | Top setup and hold, sign-off | met | run 017: setup -93.6 ps at SS (7 endpoints), hold met (+3.0 ps at FF) | run 017 |
-| Top port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 68.6 ps at SS; run 020, first ECO session's own timing after its clock-cell swap: 86.5 ps at SS (38 early) | runs 017 and 020 |
+| Top port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 68.6 ps at SS (sign-off); run 021, first ECO session's own timing after its clock-cell swap: 72.2 ps at SS (2 early) | runs 017 and 021 |
 | Top clock-pin slew at TT | 60 ps | run 017: 34.8 ps | run 017 |
 | Top IR drop | 1.5% share | run 017: 1.28% (VDD), 1.42% (VSS) | run 017, `22e3136` grid |
 | Top DRC | no violation | run 019 on run 017's layout: 2 markers of M6.W.3 at one trunk jog (756 of 3,780 windows); the trunk rule is 0.16 um wide since `e6370eb`, not yet checked | run 019 |
@@ -117,17 +119,20 @@ Closed:
   (`flow/flat_timing.sh`).
 
 Open:
-- The top after its RTL change: its ECO sessions, GDS, sign-off (the DRC
-  alone takes hours), the own checks on it (scan shift, top layout, flat
-  timing) and `make handoff`. Run 017, the last top through GDS (old RTL),
-  was open on setup (-93.6 ps at SS at gate-copy enables), on its port
+- The top after its RTL change: its fast-corner and second slow-corner ECO
+  sessions, abutment wires and GDS (`make top-final NUM_CORES=6` resumes
+  from the last finished stage), its sign-off (the DRC alone takes hours),
+  the own checks on it (scan shift, top layout, flat timing) and `make
+  handoff`. Run 017, the last top through GDS and sign-off (old RTL), was
+  open on setup (-93.6 ps at SS at gate-copy enables), on its port
   registers (68.6 ps from the mean at SS against 55.5 ps) and on slew (10
   pins at SS, 11 at FF over 0.32 ns); run 019 read 2 DRC markers of M6.W.3
   at one trunk jog of its layout, which the trunk rule of `e6370eb` (0.16 um
   on M6 and M7) is to remove.
-- The top's port registers in run 020: the first slow-corner ECO session
-  reads them up to 118.6 ps from the mean at SS before its clock-cell swap
-  and 86.5 ps after it (38 early), against 55.5 ps.
+- The top's port registers and setup in run 021, by the first slow-corner
+  ECO session's own timing on the extracted route: port registers up to
+  108.6 ps from the mean at SS before its clock-cell swap and 72.2 ps after
+  it (2 early), against 55.5 ps; setup -22.9 ps at SS after its repair.
 - The top's rtl check: 160 registers of `u_row_stats.store` differ from the
   RTL while the final netlist equals the synthesized one (run 012). With the
   lane's array-keeping script the rtl check passes on the synthesized
@@ -150,14 +155,11 @@ Open:
 - The top's record row: no top sign-off has been made with `--record`.
 
 Noticed and not changed:
-- In run 020 a `make top-check NUM_CORES=4`, run while the lane's flow ran
-  at six threads, rebuilt the lane's placement at four threads, and two
-  makes then rebuilt it again side by side; the lane's placement database
-  in the build folder is therefore not the one that its tree stage read.
-  The lane's tree, routes, ECO, views and sign-off come from the first
-  placement and were not rebuilt; the top's make ran with `-o lane-views
-  -o lane-final`. A make with another `NUM_CORES` in the same build folder
-  reruns every stage it reaches, the lane's too.
+- The top ECO's detailed route stopped on DRT-1231 (a pin without access
+  point) at four attempts in a row in run 021's first slow-corner session,
+  each time at another pin on a net the ECO had not changed, and routed
+  clean at the fifth; `flow/eco.tcl` allows six attempts and then fails the
+  stage. Changing it would run the lane's ECO again.
 - The bench's `core_reset` run still applies a one-cycle `rst_n` pulse,
   which the interface now places outside the specification (at least two
   `clk` edges); the run passes.
