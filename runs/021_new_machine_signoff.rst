@@ -163,7 +163,8 @@ The top
 logic and ports, the channel's routing, and the eight lanes as their
 abstracts.*
 
-TOP_LATER
+The fast-corner and second slow-corner ECO sessions, the abutment wires
+and the GDS were running when this was written.
 
 What was not run
 ----------------

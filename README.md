@@ -36,7 +36,8 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
   before repair and -48.1 ps after), detailed route with no violation
   after 21 passes (801.3 mm), and the first slow-corner ECO session (port
   registers within 72.2 ps of the mean by its own timing, setup -22.9 ps
-  at SS; its route clean at the fifth attempt). TOP_NOW No top of the
+  at SS; its route clean at the fifth attempt). Its fast-corner and second slow-corner ECO sessions, abutment wires and
+  GDS had not finished at this commit. No top of the
   current RTL has been signed off.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `c7413f4` in
   34 min 24 s, exit status 0.
