@@ -156,6 +156,12 @@ The top
        ``u_outport/g_slot[4].res_half[52]``), attempt 5, with 199 more
        nets' wires dropped, was clean (the script allows 6)
      - 46.3
+   * - ECO, fast corner
+     - no signal pin over 300 ps on the extracted wires; hold -23.4 ps at
+       FF before repair at 1,057 endpoints, 1,250 and then 30 hold buffers,
+       +10.0 ps after by its own timing; 1,280 new or resized cells (303
+       moved off the die's edge), 2,533 nets to reroute; route clean at the first attempt
+     - 31.9
 
 .. image:: pictures/top_route_021.png
 
@@ -163,8 +169,8 @@ The top
 logic and ports, the channel's routing, and the eight lanes as their
 abstracts.*
 
-The fast-corner and second slow-corner ECO sessions, the abutment wires
-and the GDS were running when this was written.
+The second slow-corner ECO session, the abutment wires and the GDS were
+running when this was written.
 
 What was not run
 ----------------

@@ -36,8 +36,10 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
   before repair and -48.1 ps after), detailed route with no violation
   after 21 passes (801.3 mm), and the first slow-corner ECO session (port
   registers within 72.2 ps of the mean by its own timing, setup -22.9 ps
-  at SS; its route clean at the fifth attempt). Its fast-corner and second slow-corner ECO sessions, abutment wires and
-  GDS had not finished at this commit. No top of the
+  at SS; its route clean at the fifth attempt) and the fast-corner ECO
+  session (1,280 hold buffers, hold +10.0 ps at FF by its own timing, route
+  clean at the first attempt). Its second slow-corner ECO session, abutment
+  wires and GDS had not finished at this commit. No top of the
   current RTL has been signed off.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `c7413f4` in
   34 min 24 s, exit status 0.
@@ -120,8 +122,8 @@ Closed:
   (`flow/flat_timing.sh`).
 
 Open:
-- The top after its RTL change: its fast-corner and second slow-corner ECO
-  sessions, abutment wires and GDS (`make top-final NUM_CORES=6` resumes
+- The top after its RTL change: its second slow-corner ECO session,
+  abutment wires and GDS (`make top-final NUM_CORES=6` resumes
   from the last finished stage), its sign-off (the DRC alone takes hours),
   the own checks on it (scan shift, top layout, flat timing) and `make
   handoff`. Run 017, the last top through GDS and sign-off (old RTL), was
