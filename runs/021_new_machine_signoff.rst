@@ -169,11 +169,31 @@ The top
 logic and ports, the channel's routing, and the eight lanes as their
 abstracts.*
 
-The second slow-corner ECO session, the abutment wires and the GDS were
-running when this was written.
+The second slow-corner ECO session, on the extracted result of both
+sessions before it, read setup -91.7 ps at SS and 16 signal pins over
+300 ps (3 after its slew repair); its setup repair (55 cells resized, 18
+of them to another Vt) left -56.6 ps at 9 endpoints, the enables of the
+stream gate copies (the worst ``u_outport/g_stream[1].u_gate/u_cell_split4/ENA``,
+RSZ-0062), with hold +12.5 ps at SS; 36 new or resized cells, 6 Vt swaps
+in place, 76 nets rerouted, clean at the first attempt (19.0 minutes).
+The fast-corner hold buffers thus cost about 34 ps of setup on those
+paths, which the session could not win back. The abutment stage gave 4,008
+abutted nets a wire (0.3 minutes) and the GDS was streamed (0.7 minutes,
+323.7 MB).
+
+The top layout check on the final database passes 6 of 8 items: the
+rows 33.3% and the column 44.1% full, SLVT 21.8% of 72,071 cells, every
+net routed (805.5 mm of signal and clock wire), nothing above M7. It fails
+the two known items: the middle channel is 8.088 um against the planned
+8.1 um, and the clock trunk runs on M4 and M5, not on M6 and M7.
 
 What was not run
 ----------------
 
-The top's sign-off, its own checks (scan shift, top layout, flat timing),
-``make top-views`` and ``make handoff`` have not run on run 021's top.
+The top's sign-off (``signoff run signoff/lnu.toml --only`` every check
+but drc, ``-j 8 --record``) was started on the final database and had not
+finished when the session ended, so it judges nothing; of its items, only
+placement (4 of 4), design (14 of 14) and size (open: 48,288 logic cells
+against 48,000) had been reported. ``make top-views``, ``make handoff``,
+the top's scan shift and flat timing did not run on run 021's top, and no
+DRC ran on it.

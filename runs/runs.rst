@@ -341,9 +341,9 @@ worst hold slack before any clock tree or hold repair.
    * - :doc:`021_new_machine_signoff`
      - ``b0d6faf`` RTL, flow of ``bd1c2c7``
      - top
-     - from synthesis through global route (overflow 0, 933.4 mm); later stages running
-     - -48.1 (global route, SS, after repair)
-     - -217.2
+     - through GDS: detailed route clean after 21 passes (801.3 mm), three ECO sessions, abutment wires; layout check 6 of 8 (the two known items); sign-off not finished
+     - -56.6 (last ECO's own timing, SS)
+     - -112.0
      - 
      - 0
      - 

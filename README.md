@@ -38,11 +38,14 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
   registers within 72.2 ps of the mean by its own timing, setup -22.9 ps
   at SS; its route clean at the fifth attempt) and the fast-corner ECO
   session (1,280 hold buffers, hold +10.0 ps at FF by its own timing, route
-  clean at the first attempt). Its second slow-corner ECO session, abutment
-  wires and GDS had not finished at this commit. No top of the
-  current RTL has been signed off.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `c7413f4` in
-  34 min 24 s, exit status 0.
+  clean at the first attempt), the second slow-corner ECO session (setup
+  -56.6 ps at SS by its own timing, 9 endpoints at the stream gate copies'
+  enables; the fast-corner hold buffers cost about 34 ps there), abutment
+  wires and GDS. Top layout check 6 of 8 (the two known items). Its
+  sign-off was started and did not finish within the session; no top of
+  the current RTL has been signed off.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `28ecb81` in
+  41 min 54 s, exit status 0; the commits after it change records only.
 
 ## Verdict by level
 
@@ -67,7 +70,7 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Lane-bus latency of every lane | equal in all lanes | 33 of 33 items, 4 cycles in and 4 out | run 021 |
 | Scan shift through every chain | every chain | lane 2 of 2 on the routed lane (run 021); top: 8 of 8 chains on run 017's routed top (run 019) | run 021 |
 | Lane size | 78,000 logic cells (1.5 x 52,000) | 97,759 (105,833 cells) | run 021 |
-| Top size | 48,000 logic cells (1.5 x 32,000) | 53,074 cells from synthesis; the sign-off size check has not run on it | run 021, `b0d6faf` |
+| Top size | 48,000 logic cells (1.5 x 32,000) | 48,288 logic cells (53,074 from synthesis), by the size item of run 021's unfinished sign-off | run 021, `b0d6faf` |
 | Lane setup at SS and hold, routed and extracted | met | setup +24.8 ps at SS, hold +9.0 ps at FF | run 021 |
 | Lane port registers from the mean clock arrival | 55.5 ps at every corner | 37.4 ps | run 021 |
 | Lane clock-pin slew at TT | 60 ps | 49.4 ps | run 021 |
@@ -77,9 +80,11 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Lane power on the sustained workload | stated in the specification | 85.7 mW | run 021 |
 | Lane layout check | every item | 5 of 5 (utilization 50.0%, SLVT 25.8% of 115,427 cells, nothing above M6) | run 021 |
 | Top floorplan check | every item | 39 of 41: the south lanes off the core's south edge and the middle channel 8.088 um against 8.1 um, both from the south row's 12 nm lift | run 021 |
+| Top layout check | every item | 6 of 8: the middle channel 8.088 um against 8.1 um, and the clock trunk on M4 and M5 instead of M6 and M7 | run 021 |
 | Top global route | no overflow, timing nearly met | overflow 0, 933.4 mm; setup -233.4 ps at SS before repair, -48.1 ps after | run 021 |
 | Top detailed route | no violations | 0 after 21 passes (30,633 after the first), 801.3 mm | run 021 |
 | Top setup and hold, sign-off | met | run 017: setup -93.6 ps at SS (7 endpoints), hold met (+3.0 ps at FF) | run 017 |
+| Top setup after the last ECO session, its own timing | met | -56.6 ps at SS (9 endpoints, stream gate-copy enables), hold +12.5 ps at SS; the fast-corner session read hold +10.0 ps at FF | run 021 |
 | Top port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 68.6 ps at SS (sign-off); run 021, first ECO session's own timing after its clock-cell swap: 72.2 ps at SS (2 early) | runs 017 and 021 |
 | Top clock-pin slew at TT | 60 ps | run 017: 34.8 ps | run 017 |
 | Top IR drop | 1.5% share | run 017: 1.28% (VDD), 1.42% (VSS) | run 017, `22e3136` grid |
@@ -89,7 +94,7 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
 | Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | flat, run 015: 1,158.5 ps at SS, 919.7 ps at TT, 784.5 ps at FF (AXI 936.3 ps at SS) | run 015, `flow/flat_timing.sh` |
 | Clock skew across both levels | 100 ps | flat, run 015: 478.3 ps at SS | run 015, `flow/flat_timing.sh` |
-| SLVT share | at most 28% of cells | lane 25.8%; top 20.9% of 74,250 cells (run 017) | runs 021 and 017 |
+| SLVT share | at most 28% of cells | lane 25.8% of 115,427 cells; top 21.8% of 72,071 cells | run 021 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of `lnu` | `make top-views` and `make handoff` have not run on a final database; the timing model and abstract were written once from the global-route database, and the AXI4-Lite ports have no arcs in the model | `c7413f4` |
 
 ## What is closed and what is open
@@ -122,11 +127,10 @@ Closed:
   (`flow/flat_timing.sh`).
 
 Open:
-- The top after its RTL change: its second slow-corner ECO session,
-  abutment wires and GDS (`make top-final NUM_CORES=6` resumes
-  from the last finished stage), its sign-off (the DRC alone takes hours),
-  the own checks on it (scan shift, top layout, flat timing) and `make
-  handoff`. Run 017, the last top through GDS and sign-off (old RTL), was
+- The top's sign-off on run 021's final database (the DRC alone takes
+  hours), its scan shift and flat timing, `make top-views` and `make
+  handoff`. By the last ECO session's own timing, setup is -56.6 ps at SS
+  at 9 stream gate-copy enables (`signoff/pending`, lnu:slack). Run 017, the last top through GDS and sign-off (old RTL), was
   open on setup (-93.6 ps at SS at gate-copy enables), on its port
   registers (68.6 ps from the mean at SS against 55.5 ps) and on slew (10
   pins at SS, 11 at FF over 0.32 ns); run 019 read 2 DRC markers of M6.W.3
@@ -135,7 +139,7 @@ Open:
 - The top's port registers and setup in run 021, by the first slow-corner
   ECO session's own timing on the extracted route: port registers up to
   108.6 ps from the mean at SS before its clock-cell swap and 72.2 ps after
-  it (2 early), against 55.5 ps; setup -22.9 ps at SS after its repair.
+  it (2 early), against 55.5 ps.
 - The top's rtl check: 160 registers of `u_row_stats.store` differ from the
   RTL while the final netlist equals the synthesized one (run 012). With the
   lane's array-keeping script the rtl check passes on the synthesized
@@ -145,11 +149,11 @@ Open:
   keeping every clock net that drives no register to M6 and M7 overflowed
   M7 at global route (run 013). The top layout check fails on it and on the
   middle channel (8.088 um against 8.1 um).
-- The clock budgets at both levels: the lane's registers at 399.8 ps
-  against 170 ps (116.2 ps of skew against 40 ps), and the top's flops at
+- The clock budgets at both levels: the lane's registers at 401.8 ps
+  against 170 ps (115.8 ps of skew against 40 ps, run 021), and the top's flops at
   about 1.1 ns against 600 ps (flat timing of run 015).
-- The lane is 97,759 logic cells against 78,000, and the top's synthesis
-  53,074 cells against 48,000 logic cells; both are estimates, never met by
+- The lane is 97,759 logic cells against 78,000, and the top 48,288
+  against 48,000 (run 021); both are estimates, never met by
   padding or cutting.
 - The hand-off timing models carry no arcs for the AXI4-Lite ports, since
   `clk_axi` is made inside the block and OpenROAD's model writer takes no
