@@ -194,6 +194,11 @@ The top's sign-off (``signoff run signoff/lnu.toml --only`` every check
 but drc, ``-j 8 --record``) was started on the final database and had not
 finished when the session ended, so it judges nothing; of its items, only
 placement (4 of 4), design (14 of 14) and size (open: 48,288 logic cells
-against 48,000) had been reported. ``make top-views``, ``make handoff``,
-the top's scan shift and flat timing did not run on run 021's top, and no
-DRC ran on it.
+against 48,000) had been reported. ``make top-views`` ran on the final
+database beside it (abstract LEF with 1,450 pins; a timing model a corner,
+each 1,450 pins and 2,170 timing groups, with no arc on the 98 AXI4-Lite
+channel ports, as listed; each mode's SDC at each corner with plain port
+delays, e.g. ``set_input_delay -clock clk_axi -max 1767.0`` on the AXI
+inputs at SS). ``make handoff`` did not run, since it takes the SPEF from
+the top's sign-off; the top's scan shift and flat timing did not run on
+run 021's top, and no DRC ran on it.

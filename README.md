@@ -95,7 +95,7 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | flat, run 015: 1,158.5 ps at SS, 919.7 ps at TT, 784.5 ps at FF (AXI 936.3 ps at SS) | run 015, `flow/flat_timing.sh` |
 | Clock skew across both levels | 100 ps | flat, run 015: 478.3 ps at SS | run 015, `flow/flat_timing.sh` |
 | SLVT share | at most 28% of cells | lane 25.8% of 115,427 cells; top 21.8% of 72,071 cells | run 021 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of `lnu` | `make top-views` and `make handoff` have not run on a final database; the timing model and abstract were written once from the global-route database, and the AXI4-Lite ports have no arcs in the model | `c7413f4` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of `lnu` | `make top-views` on run 021's final database: abstract LEF (1,450 pins), a timing model a corner (no arcs on the 98 AXI4-Lite channel ports), each mode's SDC a corner with plain port delays; `make handoff` has not run, since it takes the SPEF from the top's sign-off | run 021 |
 
 ## What is closed and what is open
 
@@ -128,8 +128,7 @@ Closed:
 
 Open:
 - The top's sign-off on run 021's final database (the DRC alone takes
-  hours), its scan shift and flat timing, `make top-views` and `make
-  handoff`. By the last ECO session's own timing, setup is -56.6 ps at SS
+  hours), its scan shift and flat timing, and `make handoff`. By the last ECO session's own timing, setup is -56.6 ps at SS
   at 9 stream gate-copy enables (`signoff/pending`, lnu:slack). Run 017, the last top through GDS and sign-off (old RTL), was
   open on setup (-93.6 ps at SS at gate-copy enables), on its port
   registers (68.6 ps from the mean at SS against 55.5 ps) and on slew (10
