@@ -192,7 +192,7 @@ What was not run
 
 The top's sign-off (``signoff run signoff/lnu.toml --only`` every check
 but drc, ``-j 8 --record``) was started on the final database and had not
-finished when the session ended, so it judges nothing; of its items, only
+finished when this record was written, so it judges nothing; of its items, only
 placement (4 of 4), design (14 of 14) and size (open: 48,288 logic cells
 against 48,000) had been reported. ``make top-views`` ran on the final
 database beside it (abstract LEF with 1,450 pins; a timing model a corner,

@@ -42,7 +42,7 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
   -56.6 ps at SS by its own timing, 9 endpoints at the stream gate copies'
   enables; the fast-corner hold buffers cost about 34 ps there), abutment
   wires and GDS. Top layout check 6 of 8 (the two known items). Its
-  sign-off was started and did not finish within the session; no top of
+  sign-off was started and had not finished at this commit; no top of
   the current RTL has been signed off.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `28ecb81` in
   41 min 54 s, exit status 0; the commits after it change records only.
