@@ -1,5 +1,5 @@
-Both levels again on a new machine, through the top's sign-off
-===============================================================
+Both levels again on a new machine, the top through GDS
+=======================================================
 
 The machine of run 020 was replaced during the top's third ECO session,
 and its build folder went with it. This run builds both levels again from
@@ -13,7 +13,7 @@ time in the build folder for each level, all at ``NUM_CORES=6``:
 
    make lane-abstract NUM_CORES=6
    make top-synth NUM_CORES=6                      # beside the lane's synthesis
-   make lane-views NUM_CORES=6                     # the lane's back end and views
+   make lane-views NUM_CORES=6 -o lane-abstract    # the lane's back end and views
    make top-place NUM_CORES=6 -o lane-abstract     # beside it
    signoff run signoff/lnu_lane.toml -j 6 --out build/signoff/lnu_lane
    make top-final NUM_CORES=6 -o lane-views -o lane-final -o lane-abstract
@@ -176,8 +176,9 @@ of them to another Vt) left -56.6 ps at 9 endpoints, the enables of the
 stream gate copies (the worst ``u_outport/g_stream[1].u_gate/u_cell_split4/ENA``,
 RSZ-0062), with hold +12.5 ps at SS; 36 new or resized cells, 6 Vt swaps
 in place, 76 nets rerouted, clean at the first attempt (19.0 minutes).
-The fast-corner hold buffers thus cost about 34 ps of setup on those
-paths, which the session could not win back. The abutment stage gave 4,008
+Setup on those paths thus fell from -22.9 ps after the first session to
+-91.7 ps once the fast-corner hold buffers were in, and the repair won
+back 35.1 ps of it. The abutment stage gave 4,008
 abutted nets a wire (0.3 minutes) and the GDS was streamed (0.7 minutes,
 323.7 MB).
 

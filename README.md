@@ -32,16 +32,16 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
   windows), lvs, rtl, equiv, gatesim, mutants and record; power 85.7 mW
   on the sustained workload. Scan shift 2 of 2 chains, lane-bus check 33
   of 33, layout check 5 of 5.
-- Top: global route with no overflow (933.4 mm, setup -233.4 ps at SS
-  before repair and -48.1 ps after), detailed route with no violation
-  after 21 passes (801.3 mm), and the first slow-corner ECO session (port
-  registers within 72.2 ps of the mean by its own timing, setup -22.9 ps
-  at SS; its route clean at the fifth attempt) and the fast-corner ECO
-  session (1,280 hold buffers, hold +10.0 ps at FF by its own timing, route
-  clean at the first attempt), the second slow-corner ECO session (setup
-  -56.6 ps at SS by its own timing, 9 endpoints at the stream gate copies'
-  enables; the fast-corner hold buffers cost about 34 ps there), abutment
-  wires and GDS. Top layout check 6 of 8 (the two known items). Its
+- Top, through GDS: global route with no overflow (933.4 mm, setup
+  -233.4 ps at SS before repair and -48.1 ps after); detailed route with
+  no violation after 21 passes (801.3 mm); the first slow-corner ECO
+  session (port registers within 72.2 ps of the mean and setup -22.9 ps at
+  SS by its own timing, route clean at the fifth attempt); the fast-corner
+  ECO session (1,280 hold buffers, hold +10.0 ps at FF by its own timing,
+  route clean at the first attempt); the second slow-corner ECO session
+  (setup -91.7 ps at SS with the fast-corner hold buffers in, -56.6 ps
+  after its repair at 9 stream gate-copy enables); abutment wires and
+  GDS. Top layout check 6 of 8 (the two known items). Its
   sign-off was started and had not finished at this commit; no top of
   the current RTL has been signed off.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `28ecb81` in
@@ -128,14 +128,15 @@ Closed:
 
 Open:
 - The top's sign-off on run 021's final database (the DRC alone takes
-  hours), its scan shift and flat timing, and `make handoff`. By the last ECO session's own timing, setup is -56.6 ps at SS
-  at 9 stream gate-copy enables (`signoff/pending`, lnu:slack). Run 017, the last top through GDS and sign-off (old RTL), was
-  open on setup (-93.6 ps at SS at gate-copy enables), on its port
+  hours), its scan shift and flat timing, and `make handoff`. By the last
+  ECO session's own timing, setup is -56.6 ps at SS at 9 stream gate-copy
+  enables (`signoff/pending`, lnu:slack). Run 017, the last top through
+  GDS and sign-off (old RTL), was open on setup (-93.6 ps at SS at gate-copy enables), on its port
   registers (68.6 ps from the mean at SS against 55.5 ps) and on slew (10
   pins at SS, 11 at FF over 0.32 ns); run 019 read 2 DRC markers of M6.W.3
   at one trunk jog of its layout, which the trunk rule of `e6370eb` (0.16 um
   on M6 and M7) is to remove.
-- The top's port registers and setup in run 021, by the first slow-corner
+- The top's port registers in run 021, by the first slow-corner
   ECO session's own timing on the extracted route: port registers up to
   108.6 ps from the mean at SS before its clock-cell swap and 72.2 ps after
   it (2 early), against 55.5 ps.
@@ -149,11 +150,11 @@ Open:
   M7 at global route (run 013). The top layout check fails on it and on the
   middle channel (8.088 um against 8.1 um).
 - The clock budgets at both levels: the lane's registers at 401.8 ps
-  against 170 ps (115.8 ps of skew against 40 ps, run 021), and the top's flops at
-  about 1.1 ns against 600 ps (flat timing of run 015).
+  against 170 ps (115.8 ps of skew against 40 ps, run 021), and the top's
+  flops at about 1.1 ns against 600 ps (flat timing of run 015).
 - The lane is 97,759 logic cells against 78,000, and the top 48,288
-  against 48,000 (run 021); both are estimates, never met by
-  padding or cutting.
+  against 48,000 (run 021); both are estimates, never met by padding or
+  cutting.
 - The hand-off timing models carry no arcs for the AXI4-Lite ports, since
   `clk_axi` is made inside the block and OpenROAD's model writer takes no
   generated clock; those ports are timed only from the netlist with the
