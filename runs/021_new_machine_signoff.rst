@@ -188,18 +188,78 @@ net routed (805.5 mm of signal and clock wire), nothing above M7. It fails
 the two known items: the middle channel is 8.088 um against the planned
 8.1 um, and the clock trunk runs on M4 and M5, not on M6 and M7.
 
+The top's sign-off
+------------------
+
+In a later session the top's sign-off ran on the kept final database,
+alone on the machine but for scratch timing sessions of 2 to 4 threads
+and, in its last minutes, the first minutes of run 022's ECO session:
+
+::
+
+   signoff run signoff/lnu.toml --only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record -j 8 --record --out build/signoff/lnu
+
+It ended SIGNOFF FAIL after 29.6 minutes: 22 checks passed; failed
+electrical and record, each only because a row of ``signoff/pending``
+named a miss that no longer exists (both rows removed since); open size
+(48,288 logic cells against 48,000), rtl (the known 160 registers of
+``u_row_stats.store``), slack, clocks and levels (the lane is OPEN on
+size); drc not run. Its figures, in its words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - setup/func/SS
+     - fail: -0.083909 ns, res_out_ready to
+       ``u_outport/g_stream[1].u_gate/u_cell_split4/ENA``; 9 of 27,590
+       endpoints miss, by 0.3082 ns in all
+   * - setup/func/TT and FF
+     - +0.087844 ns and +0.18259 ns, the same path
+   * - hold/func at SS, TT, FF
+     - +0.016944, +0.012649, +0.007332 ns (the last
+       ``u_outport/g_slot[9].norm_half[2]`` to ``norm_half[63]/SI``)
+   * - output setup and hold, func
+     - +0.26505 ns at SS; hold +0.031792 ns at FF
+   * - port_skew/func/clk at SS, TT, FF
+     - fail 0.073093 ns (2 of 1,359 port registers over 0.05555 ns:
+       ``u_res_port/data[256]`` at 0.832 ns against a mean of 0.9051 ns,
+       and ``data[13]``), fail 0.061524 ns (1 over), pass 0.054069 ns
+   * - clock-pin slew at TT
+     - 35.009 ps, no pin over 60 ps
+   * - ir
+     - VDD 1.2781%, VSS 1.418% (at most 1.5%)
+   * - power
+     - 702.667 mW (each lane counted with its own run's 85.69 mW)
+   * - routing, lvs, parasitics, corners, electrical's own items
+     - pass
+   * - gatesim, bench, coverage, mutants, equiv
+     - pass (24, 15, 3, 2 and 6 items)
+
+``--record`` wrote the top's 16 figures to ``runs/signoff.csv`` for the
+first time (setup_slack_ns -0.083909, hold_slack_ns 0.007332,
+wire_length_um 805,468, power_mw 702.667), not compared.
+
+The setup miss and the two early port registers were traced on the final
+database with its own extraction (a scratch OpenROAD session, 12 threads
+in all beside sign-off): ``u_res_port/data[256]`` and ``data[13]`` are each
+the single load of a leaf buffer of their own (``clkbuf_split_180`` and
+``_182``, BUFx12 RVT), and the enables of the stream ports' gate copies are
+reached from ``res_out_ready`` and ``norm_out_ready`` through ten buffers in
+a row (nine hold buffers and the port's input buffer, 163.6 ps at SS),
+which the registers behind the same enable logic need for hold
+(``res_used[4]`` at +4.3 ps at FF) while the enables had 181.7 to 310.6 ps
+of hold at FF. Run 022 mends both by a last ECO session.
+
 What was not run
 ----------------
 
-The top's sign-off (``signoff run signoff/lnu.toml --only`` every check
-but drc, ``-j 8 --record``) was started on the final database and had not
-finished when this record was written, so it judges nothing; of its items, only
-placement (4 of 4), design (14 of 14) and size (open: 48,288 logic cells
-against 48,000) had been reported. ``make top-views`` ran on the final
+When this record was first written, the top's sign-off had been started
+and stopped unfinished; it ran in full later (above). ``make top-views`` ran on the final
 database beside it (abstract LEF with 1,450 pins; a timing model a corner,
 each 1,450 pins and 2,170 timing groups, with no arc on the 98 AXI4-Lite
 channel ports, as listed; each mode's SDC at each corner with plain port
 delays, e.g. ``set_input_delay -clock clk_axi -max 1767.0`` on the AXI
-inputs at SS). ``make handoff`` did not run, since it takes the SPEF from
-the top's sign-off; the top's scan shift and flat timing did not run on
-run 021's top, and no DRC ran on it.
+inputs at SS). ``make handoff``, the top's scan shift and flat timing did
+not run on run 021's top, and no DRC ran on it.
