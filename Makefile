@@ -234,7 +234,9 @@ top-detail-route: top-global-route
 # (run 018, with flow/top_eco.tcl of 4a67686). The first session also
 # swaps the clock cells above the early port registers to RVT
 # (flow/top_eco_first.tcl), which only it does, so that the fast session
-# repairs the hold misses that this makes at FF.
+# repairs the hold misses that this makes at FF. A last session at the slow
+# corner gives the clock gates' enables logic of their own ahead of the hold
+# buffers that they share with registers (flow/top_eco_last.tcl).
 TOP_ECO := $(TOP_SETTINGS) flow/lnu/backend.tcl flow/repair.tcl flow/eco.tcl $(TOP_SDC) $(LANE_VIEWS)
 TOP_ECO_ENV := $(TOP_ENV) LANE_ABSTRACT=$(LANE)/views
 .PHONY: top-eco
@@ -242,12 +244,13 @@ top-eco: top-detail-route lane-views
 	$(call stage_at,$(TOP_ROUTE_THREADS),eco-slow,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/11_route.odb,$(TOP)/12_eco_slow.odb,flow/top_eco_first.tcl,$(TOP_ECO) flow/top_eco.tcl)
 	$(call stage_at,$(TOP_ROUTE_THREADS),eco-fast,$(TOP_ECO_ENV) CORNER=fast,$(TOP)/12_eco_slow.odb,$(TOP)/12_eco.odb,flow/top_eco.tcl,$(TOP_ECO))
 	$(call stage_at,$(TOP_ROUTE_THREADS),eco-slow-again,$(TOP_ECO_ENV) CORNER=slow,$(TOP)/12_eco.odb,$(TOP)/12_eco_again.odb,flow/top_eco.tcl,$(TOP_ECO))
+	$(call stage_at,$(TOP_ROUTE_THREADS),eco-last,$(TOP_ECO_ENV),$(TOP)/12_eco_again.odb,$(TOP)/12_eco_last.odb,flow/top_eco_last.tcl,$(TOP_ECO))
 
 # A short wire across each pair of abutted lane pins, whose nets the router
 # leaves without one, so that they carry extracted parasitics
 .PHONY: top-abutment
 top-abutment: top-eco
-	$(call stage,abutment,$(TOP_ECO_ENV),$(TOP)/12_eco_again.odb,$(TOP)/13_abutment.odb,flow/abutment_wires.tcl,$(TOP_SETTINGS))
+	$(call stage,abutment,$(TOP_ECO_ENV),$(TOP)/12_eco_last.odb,$(TOP)/13_abutment.odb,flow/abutment_wires.tcl,$(TOP_SETTINGS))
 
 # The GDS takes the routed lane's layout
 top-final: top-abutment lane-final

@@ -341,10 +341,20 @@ worst hold slack before any clock tree or hold repair.
    * - :doc:`021_new_machine_signoff`
      - ``b0d6faf`` RTL, flow of ``bd1c2c7``
      - top
-     - through GDS: detailed route clean after 21 passes (801.3 mm), three ECO sessions, abutment wires; layout check 6 of 8 (the two known items); sign-off not finished
-     - -56.6 (last ECO's own timing, SS)
-     - -112.0
-     - 
+     - through GDS: detailed route clean after 21 passes (801.3 mm), three ECO sessions, abutment wires; layout check 6 of 8 (the two known items); sign-off FAIL (electrical and record on stale pending rows only; open size, rtl, slack, clocks, levels; drc not run)
+     - -83.9 (sign-off, SS)
+     - -308.2
+     - +7.3 (sign-off, FF)
      - 0
      - 
      - 
+   * - :doc:`022_top_last_eco`
+     - ``b0d6faf`` RTL, run 021's stages, ``flow/top_eco_last.tcl``
+     - top
+     - a last ECO session on run 021's routed top (8 enable cells copied ahead of the hold buffers, 6 clock stages and 7 hold cells at early port registers; route clean at the first attempt), abutment wires, GDS; sign-off: every timing, clock, electrical, IR, routing and LVS item passes; open size, rtl, levels
+     - +14.0 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0
+     - 
+     - 10,402

@@ -2,19 +2,19 @@ name,figure,value
 lnu,bench_row_cycles,1024
 lnu,bench_row_cycles_512,81
 lnu,bench_row_latency,1197
-lnu,cell_area_um2,10400.2
+lnu,cell_area_um2,10402.4
 lnu,core_area_um2,368816
 lnu,die_area_um2,369268
 lnu,excepted_endpoints,12
 lnu,exceptions,12
-lnu,hold_slack_ns,0.007332
+lnu,hold_slack_ns,0.007197
 lnu,max_delays_ns,1.111
 lnu,period_ns,1.111
-lnu,power_mw,702.667
-lnu,setup_slack_ns,-0.083909
+lnu,power_mw,702.676
+lnu,setup_slack_ns,0.014009
 lnu,synth_cells,53066
 lnu,timed_endpoints,56314
-lnu,wire_length_um,805468
+lnu,wire_length_um,805584
 lnu_lane,bench_row_cycles,1024
 lnu_lane,bench_row_cycles_512,81
 lnu_lane,bench_row_latency,1197

@@ -1,0 +1,153 @@
+The top's last ECO session: gate enables and early port registers
+================================================================
+
+Run 021's top, signed off on its final database, failed setup at SS
+(-83.9 ps at 9 gate-copy enables of the stream ports) and the port
+registers' arrival (``u_res_port/data[256]`` 73.1 ps early at SS, 61.5 ps
+at TT); both causes are traced in run 021's record. This run adds one
+scripted ECO session on the routed top, ``flow/top_eco_last.tcl`` (stage
+``eco-last`` of ``make top-eco``, after the three sessions of run 021 and
+ahead of the abutment wires), and signs the top off again. The lane, the
+top's RTL (``b0d6faf``) and every stage before ``eco-last`` are run 021's,
+reused from the kept build folder (``make`` reported them up to date):
+
+::
+
+   make top-final NUM_CORES=6 -o lane-views -o lane-final -o lane-abstract
+   signoff run signoff/lnu.toml --only <every check but drc> -j 8 --record --out build/signoff/lnu
+   signoff run signoff/lnu.toml --only drc -j 6 --out build/signoff/lnu_drc
+
+What the session does
+---------------------
+
+Its header gives the reasoning in full. In short:
+
+* Gate enables. A gate enable that misses the 40 ps setup margin at SS is
+  traced back along the worst input of each cell. Where that path starts
+  with two or more buffers in a row (the hold buffers that registers on the
+  same input need), the enable logic after them is copied up to the last
+  point where its nets also feed registers, the first copy reads the
+  output of the run's first buffer, and the loads that reach only gate
+  enables move to the copies. The registers keep the hold buffers.
+* Port registers. A port register more than 45 ps earlier than the mean
+  arrival at SS gets a BUFx2 RVT stage in front of its clock pin, a stage
+  at a time while it stays early; any data or scan input of those
+  registers then under 10 ps of hold at FF gets a hold cell in front.
+
+Both corners are loaded (slow for setup and arrival, fast for hold). The
+whole-design slacks that the session prints with both loaded mix the AXI
+clock's corners and are not sign-off figures.
+
+The session's log (``build/flow/lnu/logs/12_eco_last.log``, 20.2 minutes at
+12 threads):
+
+::
+
+   at detailed route, extracted
+     slow     max slack -56.7 ps
+   u_outport/g_stream[1].u_gate/u_cell_split4/ENA: setup -56.7 ps
+       u_outport/_07736_ (NOR2x2_ASAP7_75t_SL) copied as eco_enable_copy_1
+       u_outport/_07739_ (OR2x2_ASAP7_75t_SL) copied as eco_enable_copy_2
+       u_outport/_07740_ (BUFx12f_ASAP7_75t_SL) copied as eco_enable_copy_3
+       wire15100/A moves to eco_enable_copy_4
+       wire4014/A moves to eco_enable_copy_4
+       u_outport/_07741_ (INVx13_ASAP7_75t_SL) copied as eco_enable_copy_4
+     u_outport/g_stream[1].u_gate/u_cell_split4/ENA: 4 cells copied after net15498, skipping 9 buffers
+   u_outport/g_stream[0].u_gate/u_cell_split5/ENA: setup 0.8 ps
+     ... 4 cells copied after net15500, skipping 9 buffers
+   gate enables split off their buffers: 2
+   port registers before:
+     slow: port registers up to 73.1 ps from the mean of 905.1 ps, 2 over 55.5 ps
+     fast: port registers up to 52.5 ps from the mean of 560.2 ps, 0 over 55.5 ps
+   clock stages added in front of early port registers: 6
+   port registers after (new nets timed without wires):
+     slow: port registers up to 46.3 ps from the mean of 905.1 ps, 0 over 55.5 ps
+     fast: port registers up to 33.4 ps from the mean of 560.2 ps, 0 over 55.5 ps
+   hold cells in front of the delayed port registers: 7
+   ECO: 21 new or resized cells, 0 swapped to another Vt in place, 38 nets to reroute
+   cells beside the changed ones: 259, nets to reroute: 512
+   routing violations: 0
+
+The header's figures were then corrected (comments only: the gate
+copies' clock arrivals, 718.2 to 843.7 ps, and the enables' hold slack,
+165.9 ps or more) and the stage ran again from the same input at the same
+12 threads (19.7 minutes): its database, DEF and netlist came out byte
+for byte the same as the first time (sha256), so the abutment and GDS
+stages were up to date and the sign-off below stands for the committed
+script.
+
+The registers that got clock stages are ``u_res_port/data[13]``,
+``data[14]``, ``data[31]``, ``data[254]`` and ``data[256]`` (two stages);
+the hold cells went in front of their data inputs (two at ``data[13]``
+and at ``data[256]``). The route was clean at the first attempt (10.2
+minutes of detailed route). The abutment stage gave 4,008 nets a wire
+(0.4 minutes) and the GDS was streamed (0.6 minutes).
+
+.. image:: pictures/top_final_022.png
+
+*The top after the last ECO session (run 022), cell outlines and M2 to M5
+as KLayout draws them at this scale: the west column, the middle channel,
+and the eight lanes as their abstracts.*
+
+.. image:: pictures/top_enable_copies_022.png
+
+*M2 and M3 at x 21 to 27.5 um and y 235.5 to 239.5 um, where the eight
+copied enable cells were legalized (``eco_enable_copy_1`` at 23.922,
+237.060 um and ``_8`` at 26.136, 238.950 um).*
+
+Sign-off
+--------
+
+``signoff run signoff/lnu.toml --only`` every check but drc, ``-j 8
+--record``, beside the DRC run (27.8 minutes). It ended SIGNOFF FAIL with
+23 checks passed; slack and clocks failed only on their rows of
+``signoff/pending``, which named misses that no longer exist (every
+timing and clock item passed, and the rows were then removed); open size
+(48,288 logic cells against 48,000), rtl (the known 160 registers of
+``u_row_stats.store``) and levels (the lane is OPEN on size); drc was
+left to its own run. Figures, in its words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 022
+     - Run 021
+   * - setup/func/SS
+     - +0.014009 ns, act_in_valid to ``u_act_port/u_gate/u_cell_split7/ENA``
+     - -0.083909 ns (9 endpoints)
+   * - setup/func/TT, FF
+     - +0.16544, +0.25559 ns
+     - +0.087844, +0.18259 ns
+   * - hold/func/SS, TT, FF
+     - +0.014536 (``u_act_port/data[3]`` to ``u_res_port/data[256]/SI``),
+       +0.012649, +0.007197 ns
+     - +0.016944, +0.012649, +0.007332 ns
+   * - output setup at SS, output hold at FF
+     - +0.26378, +0.03069 ns
+     - +0.26505, +0.031792 ns
+   * - port_skew/func/clk at SS, TT, FF
+     - 0.046511 ns (``u_sum_port/data[26]``, late), 0.036233 ns, 0.033953 ns;
+       none over 0.05555 ns
+     - 0.073093 (2 over), 0.061524 (1 over), 0.054069 ns
+   * - clock-pin slew at TT
+     - 35.009 ps
+     - 35.009 ps
+   * - electrical
+     - pass: slew up to 0.3028 ns at SS (``u_act_port/_479_/A``), no pin over 0.32 ns
+     - pass
+   * - ir
+     - VDD 1.2781%, VSS 1.418%
+     - the same
+   * - power
+     - 702.68 mW
+     - 702.667 mW
+   * - wire length (record)
+     - 805,580 um
+     - 805,468 um
+   * - routing, lvs, parasitics, corners, grid, macros, placement, sdc,
+       constrained, exceptions, structure, crossings, equiv, design,
+       bench, coverage, mutants, gatesim, goals
+     - pass
+     - pass
+

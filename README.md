@@ -10,19 +10,22 @@ hardened lane partitions (`lnu_lane`, ten SRAMs each) and a top level (`lnu`)
 that holds the stream ports, the row controller, the statistics reduction, the
 reciprocal root and the AXI4-Lite registers.
 
-![Top level after detailed routing](runs/pictures/top_route_021.png)
+![Top level after its last ECO session](runs/pictures/top_final_022.png)
 
-*The top after detailed routing (run 021, RTL of `b0d6faf`), M2 to M5: the
-west column's logic and ports, the channel's routing, and the eight lanes as
-their abstracts.*
+*The top after its last ECO session (run 022, RTL of `b0d6faf`), cell
+outlines and M2 to M5 as KLayout draws them at this scale: the west
+column's logic and ports, the middle channel, and the eight lanes as their
+abstracts.*
 
-**Status: not signed off.** The figures below come from run 021
-(`runs/021_new_machine_signoff.rst`) unless a row names another run. Run 021
+**Status: not signed off.** The lane's figures come from run 021
+(`runs/021_new_machine_signoff.rst`) and the top's from run 022
+(`runs/022_top_last_eco.rst`) unless a row names another run. Run 021
 built both levels again from committed files in an empty build folder on a
-new machine (run 020's machine was replaced before its top was finished),
-with the top's RTL of `b0d6faf` (the clock divider runs through every
-reset, and `STATUS.READY` loads with `IDLE`), the lane's RTL of `2d0cdc3`,
-which the outlines are derived from, and the flow of `bd1c2c7`.
+new machine, with the top's RTL of `b0d6faf` (the clock divider runs
+through every reset, and `STATUS.READY` loads with `IDLE`), the lane's RTL
+of `2d0cdc3`, which the outlines are derived from, and the flow of
+`bd1c2c7`. Run 022 added a last ECO session to the top
+(`flow/top_eco_last.tcl`) on run 021's routed top and signed it off again.
 
 - Lane (lane flow of `96bbe6c`): SIGNOFF OPEN, open on size alone
   (97,759 logic cells against 78,000, an estimate that is never padded or
@@ -41,9 +44,20 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
   route clean at the first attempt); the second slow-corner ECO session
   (setup -91.7 ps at SS with the fast-corner hold buffers in, -56.6 ps
   after its repair at 9 stream gate-copy enables); abutment wires and
-  GDS. Top layout check 6 of 8 (the two known items). Its
-  sign-off was started and had not finished at this commit; no top of
-  the current RTL has been signed off.
+  GDS. Run 021's top signed off FAIL: setup -83.9 ps at SS at those
+  enables, two port registers 73.1 and 65.7 ps early at SS.
+- Top, run 022: a last ECO session (`flow/top_eco_last.tcl`) gave the
+  stream ports' gate enables logic of their own ahead of the nine hold
+  buffers on `res_out_ready` and `norm_out_ready` (8 cells copied), and five
+  early port registers BUFx2 clock stages (6) with 7 hold cells; route
+  clean at the first attempt. Sign-off (every check but drc): all timing,
+  clock, electrical, IR, routing and LVS items pass (setup +14.0 ps at SS,
+  hold +7.2 ps at FF, port registers within 46.5 ps of the mean at SS,
+  clock-pin slew 35.0 ps at TT, IR 1.28% and 1.42%, power 702.7 mW); the
+  verdict read FAIL only because the pending rows of slack and clocks named
+  misses that no longer exist (removed since); open size (48,288 logic
+  cells against 48,000), rtl (160 registers of `u_row_stats.store`) and
+  levels (the lane's size). Its DRC runs in a folder of its own.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `28ecb81` in
   41 min 54 s, exit status 0; the commits after it change records only.
 
@@ -52,7 +66,7 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Level | Verdict | Items that fail or stay open | Run, commit |
 |---|---|---|---|
 | `lnu_lane` | SIGNOFF OPEN | open: size (97,759 logic cells against 78,000). 28 checks pass: slack (setup +24.8 ps at SS, hold +9.0 ps at FF), clocks (port registers within 37.4 ps of the mean, clock-pin slew 49.4 ps at TT), electrical, ir (0.478% against 0.5%), drc (88 of 440 windows), lvs, routing, rtl, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (85.7 mW), record and the rest | run 021, lane flow of `96bbe6c` |
-| `lnu` | not judged in run 021 | the RTL changed at `b0d6faf`, so no earlier sign-off stands for it; run 017 (old RTL, partial sign-off) was open on slack (setup -93.6 ps at SS), clocks (port registers 68.6 ps from the mean at SS) and electrical; run 019 read 2 DRC markers on run 017's layout | run 021 |
+| `lnu` | SIGNOFF FAIL (run 022), only on the stale pending rows of slack and clocks, removed since | open: size (48,288 logic cells against 48,000), rtl (160 registers of `u_row_stats.store`), levels (the lane's size); drc not run in that run. 23 checks pass: every timing item (setup +14.0 ps at SS, hold +7.2 ps at FF), every clock item (port registers within 46.5 ps of the mean at SS, clock-pin slew 35.0 ps at TT), electrical, ir (1.28% VDD, 1.42% VSS against 1.5%), lvs, routing, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (702.7 mW) and the rest | run 022, flow of this commit |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -70,7 +84,7 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Lane-bus latency of every lane | equal in all lanes | 33 of 33 items, 4 cycles in and 4 out | run 021 |
 | Scan shift through every chain | every chain | lane 2 of 2 on the routed lane (run 021); top: 8 of 8 chains on run 017's routed top (run 019) | run 021 |
 | Lane size | 78,000 logic cells (1.5 x 52,000) | 97,759 (105,833 cells) | run 021 |
-| Top size | 48,000 logic cells (1.5 x 32,000) | 48,288 logic cells (53,074 from synthesis), by the size item of run 021's unfinished sign-off | run 021, `b0d6faf` |
+| Top size | 48,000 logic cells (1.5 x 32,000) | 48,288 logic cells (53,066 from synthesis by sign-off's count) | run 022, `b0d6faf` |
 | Lane setup at SS and hold, routed and extracted | met | setup +24.8 ps at SS, hold +9.0 ps at FF | run 021 |
 | Lane port registers from the mean clock arrival | 55.5 ps at every corner | 37.4 ps | run 021 |
 | Lane clock-pin slew at TT | 60 ps | 49.4 ps | run 021 |
@@ -83,14 +97,14 @@ which the outlines are derived from, and the flow of `bd1c2c7`.
 | Top layout check | every item | 6 of 8: the middle channel 8.088 um against 8.1 um, and the clock trunk on M4 and M5 instead of M6 and M7 | run 021 |
 | Top global route | no overflow, timing nearly met | overflow 0, 933.4 mm; setup -233.4 ps at SS before repair, -48.1 ps after | run 021 |
 | Top detailed route | no violations | 0 after 21 passes (30,633 after the first), 801.3 mm | run 021 |
-| Top setup and hold, sign-off | met | run 017: setup -93.6 ps at SS (7 endpoints), hold met (+3.0 ps at FF) | run 017 |
-| Top setup after the last ECO session, its own timing | met | -56.6 ps at SS (9 endpoints, stream gate-copy enables), hold +12.5 ps at SS; the fast-corner session read hold +10.0 ps at FF | run 021 |
-| Top port registers from the mean clock arrival | 55.5 ps at every corner | run 017: 68.6 ps at SS (sign-off); run 021, first ECO session's own timing after its clock-cell swap: 72.2 ps at SS (2 early) | runs 017 and 021 |
-| Top clock-pin slew at TT | 60 ps | run 017: 34.8 ps | run 017 |
-| Top IR drop | 1.5% share | run 017: 1.28% (VDD), 1.42% (VSS) | run 017, `22e3136` grid |
+| Top setup and hold, sign-off | met | setup +14.0 ps at SS (`act_in_valid` to a gate enable of `u_act_port`), +165.4 ps at TT, +255.6 ps at FF; hold +14.5 ps at SS, +12.6 ps at TT, +7.2 ps at FF; run 021 before the last ECO session: setup -83.9 ps at SS (9 endpoints) | run 022 |
+| Top port registers from the mean clock arrival | 55.5 ps at every corner | 46.5 ps at SS, 36.2 ps at TT, 34.0 ps at FF (run 021: 73.1 ps at SS, 2 over) | run 022 |
+| Top clock-pin slew at TT | 60 ps | 35.0 ps | run 022 |
+| Top slew and capacitance | Liberty's limits | no pin over; slew up to 0.3028 ns at SS against 0.32 ns | run 022 |
+| Top IR drop | 1.5% share | 1.28% (VDD), 1.42% (VSS) | run 022, `22e3136` grid |
 | Top DRC | no violation | run 019 on run 017's layout: 2 markers of M6.W.3 at one trunk jog (756 of 3,780 windows); the trunk rule is 0.16 um wide since `e6370eb`, not yet checked | run 019 |
-| Top LVS | clean | passes | run 017 |
-| Top power on the sustained workload | stated in the specification | run 017: 701.7 mW | run 017 |
+| Top LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 022 |
+| Top power on the sustained workload | stated in the specification | 702.7 mW (each lane counted with its own run's 85.69 mW) | run 022 |
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
 | Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | flat, run 015: 1,158.5 ps at SS, 919.7 ps at TT, 784.5 ps at FF (AXI 936.3 ps at SS) | run 015, `flow/flat_timing.sh` |
 | Clock skew across both levels | 100 ps | flat, run 015: 478.3 ps at SS | run 015, `flow/flat_timing.sh` |
