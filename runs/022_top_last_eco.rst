@@ -151,3 +151,40 @@ left to its own run. Figures, in its words:
      - pass
      - pass
 
+Own checks
+----------
+
+``make scan-check NUM_CORES=6`` on the final databases of run 021's lane
+and this run's top (15 minutes, most of it Verilator building the top):
+11 of 11 items, the cell models' check (28,784 comparisons), the lane's two
+chains (5,589 and 5,590 flops) and the top's eight chains (12,654 flops
+each, through the lanes' chains), each seen at the chain's output after as
+many cycles as it has flops.
+
+The top layout check (``flow/check_layout.py --level lnu`` on the final
+database) passes 6 of 8 items, as in run 021: rows 33.3% and column 44.1%
+full, SLVT 21.8% of 72,092 cells, every net routed (805.6 mm of signal
+and clock wire), nothing above M7; it fails the two known items (the
+middle channel 8.088 um against 8.1 um, the trunk on M4 and M5).
+
+A second sign-off run on the same database, started after the pending rows
+were removed and beside the scan check and the DRC, was killed by the
+kernel for want of memory (the sign-off process at 17 GB, with Verilator
+building the top beside it) after gatesim; it was started again with only
+the DRC and ``make top-views`` beside it. That run (26.1 minutes) ended
+SIGNOFF PARTIAL: 25 passed; open size, rtl and levels; not applicable
+frozen, antenna, rebuilt, faults and record (whose figures it wrote again
+to ``runs/signoff.csv``, the same as the first run's); drc not run. Its
+figures equal the first run's in the table above.
+
+Hand-off
+--------
+
+``make top-views NUM_CORES=6`` on the final database (one session a view,
+11.8 minutes of stages in all): the abstract LEF with 1,450 pins, a timing model a
+corner (1,450 pins and 2,170 timing groups each, no arcs on the AXI4-Lite
+channel ports, as listed in the README), and each mode's SDC at each
+corner with plain port delays. ``make handoff`` then collected them with
+the GDS, the netlist and DEF of the top, the SPEF of the last sign-off run
+(one file a corner; the three are the same file, since one set of RC rules
+serves every corner) and the lane's views into ``build/handoff``.

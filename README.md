@@ -50,14 +50,15 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
   stream ports' gate enables logic of their own ahead of the nine hold
   buffers on `res_out_ready` and `norm_out_ready` (8 cells copied), and five
   early port registers BUFx2 clock stages (6) with 7 hold cells; route
-  clean at the first attempt. Sign-off (every check but drc): all timing,
-  clock, electrical, IR, routing and LVS items pass (setup +14.0 ps at SS,
-  hold +7.2 ps at FF, port registers within 46.5 ps of the mean at SS,
-  clock-pin slew 35.0 ps at TT, IR 1.28% and 1.42%, power 702.7 mW); the
-  verdict read FAIL only because the pending rows of slack and clocks named
-  misses that no longer exist (removed since); open size (48,288 logic
-  cells against 48,000), rtl (160 registers of `u_row_stats.store`) and
-  levels (the lane's size). Its DRC runs in a folder of its own.
+  clean at the first attempt. Sign-off (every check but drc): SIGNOFF
+  PARTIAL, 25 checks passed, open size (48,288 logic cells against
+  48,000), rtl (160 registers of `u_row_stats.store`) and levels (the
+  lane's size), drc left to a run of its own. Every timing, clock,
+  electrical, IR, routing and LVS item passes: setup +14.0 ps at SS, hold
+  +7.2 ps at FF, port registers within 46.5 ps of the mean at SS, clock-pin
+  slew 35.0 ps at TT, IR 1.28% and 1.42%, power 702.7 mW. Scan shift 11 of
+  11 (top 8 of 8 chains), top layout check 6 of 8 (the two known items),
+  `make top-views` and `make handoff` ran on the final database.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `28ecb81` in
   41 min 54 s, exit status 0; the commits after it change records only.
 
@@ -66,7 +67,7 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
 | Level | Verdict | Items that fail or stay open | Run, commit |
 |---|---|---|---|
 | `lnu_lane` | SIGNOFF OPEN | open: size (97,759 logic cells against 78,000). 28 checks pass: slack (setup +24.8 ps at SS, hold +9.0 ps at FF), clocks (port registers within 37.4 ps of the mean, clock-pin slew 49.4 ps at TT), electrical, ir (0.478% against 0.5%), drc (88 of 440 windows), lvs, routing, rtl, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (85.7 mW), record and the rest | run 021, lane flow of `96bbe6c` |
-| `lnu` | SIGNOFF FAIL (run 022), only on the stale pending rows of slack and clocks, removed since | open: size (48,288 logic cells against 48,000), rtl (160 registers of `u_row_stats.store`), levels (the lane's size); drc not run in that run. 23 checks pass: every timing item (setup +14.0 ps at SS, hold +7.2 ps at FF), every clock item (port registers within 46.5 ps of the mean at SS, clock-pin slew 35.0 ps at TT), electrical, ir (1.28% VDD, 1.42% VSS against 1.5%), lvs, routing, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (702.7 mW) and the rest | run 022, flow of this commit |
+| `lnu` | SIGNOFF PARTIAL (every check but drc; drc in a run of its own) | open: size (48,288 logic cells against 48,000), rtl (160 registers of `u_row_stats.store`), levels (the lane's size). 25 checks pass: every timing item (setup +14.0 ps at SS, hold +7.2 ps at FF), every clock item (port registers within 46.5 ps of the mean at SS, clock-pin slew 35.0 ps at TT), electrical, ir (1.28% VDD, 1.42% VSS against 1.5%), lvs, routing, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (702.7 mW), record and the rest | run 022, flow of `e404e53` |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -82,7 +83,7 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
 | Joint reset, `axi_phase`, `STATUS` after a core reset | as the interface states | `joint_reset` passes; it fails on the RTL before `b0d6faf` | `9657cec` |
 | Control outputs known after reset | every case | 3 of 3 (four-state simulation) | `b0d6faf` |
 | Lane-bus latency of every lane | equal in all lanes | 33 of 33 items, 4 cycles in and 4 out | run 021 |
-| Scan shift through every chain | every chain | lane 2 of 2 on the routed lane (run 021); top: 8 of 8 chains on run 017's routed top (run 019) | run 021 |
+| Scan shift through every chain | every chain | lane 2 of 2 (5,589 and 5,590 flops) and top 8 of 8 (12,654 flops each, through the lanes' chains), with the cell models' check: 11 of 11 (`make scan-check` on run 022's final databases) | run 022 |
 | Lane size | 78,000 logic cells (1.5 x 52,000) | 97,759 (105,833 cells) | run 021 |
 | Top size | 48,000 logic cells (1.5 x 32,000) | 48,288 logic cells (53,066 from synthesis by sign-off's count) | run 022, `b0d6faf` |
 | Lane setup at SS and hold, routed and extracted | met | setup +24.8 ps at SS, hold +9.0 ps at FF | run 021 |
@@ -94,7 +95,7 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
 | Lane power on the sustained workload | stated in the specification | 85.7 mW | run 021 |
 | Lane layout check | every item | 5 of 5 (utilization 50.0%, SLVT 25.8% of 115,427 cells, nothing above M6) | run 021 |
 | Top floorplan check | every item | 39 of 41: the south lanes off the core's south edge and the middle channel 8.088 um against 8.1 um, both from the south row's 12 nm lift | run 021 |
-| Top layout check | every item | 6 of 8: the middle channel 8.088 um against 8.1 um, and the clock trunk on M4 and M5 instead of M6 and M7 | run 021 |
+| Top layout check | every item | 6 of 8: the middle channel 8.088 um against 8.1 um, and the clock trunk on M4 and M5 instead of M6 and M7 (rows 33.3% and column 44.1% full, 805.6 mm routed, nothing above M7) | run 022 |
 | Top global route | no overflow, timing nearly met | overflow 0, 933.4 mm; setup -233.4 ps at SS before repair, -48.1 ps after | run 021 |
 | Top detailed route | no violations | 0 after 21 passes (30,633 after the first), 801.3 mm | run 021 |
 | Top setup and hold, sign-off | met | setup +14.0 ps at SS (`act_in_valid` to a gate enable of `u_act_port`), +165.4 ps at TT, +255.6 ps at FF; hold +14.5 ps at SS, +12.6 ps at TT, +7.2 ps at FF; run 021 before the last ECO session: setup -83.9 ps at SS (9 endpoints) | run 022 |
@@ -108,8 +109,8 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
 | Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | flat, run 015: 1,158.5 ps at SS, 919.7 ps at TT, 784.5 ps at FF (AXI 936.3 ps at SS) | run 015, `flow/flat_timing.sh` |
 | Clock skew across both levels | 100 ps | flat, run 015: 478.3 ps at SS | run 015, `flow/flat_timing.sh` |
-| SLVT share | at most 28% of cells | lane 25.8% of 115,427 cells; top 21.8% of 72,071 cells | run 021 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of `lnu` | `make top-views` on run 021's final database: abstract LEF (1,450 pins), a timing model a corner (no arcs on the 98 AXI4-Lite channel ports), each mode's SDC a corner with plain port delays; `make handoff` has not run, since it takes the SPEF from the top's sign-off | run 021 |
+| SLVT share | at most 28% of cells | lane 25.8% of 115,427 cells (run 021); top 21.8% of 72,092 cells (run 022) | runs 021, 022 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of `lnu` | `make top-views` and `make handoff` on run 022's final database and sign-off: GDS, abstract LEF (1,450 pins), a timing model a corner (1,450 pins, 2,170 timing groups, no arcs on the 98 AXI4-Lite channel ports), netlist and DEF, SPEF a corner (the three files are the same, since one set of RC rules serves every corner), each mode's SDC a corner with plain port delays; the lane's views beside them | run 022 |
 
 ## What is closed and what is open
 
@@ -134,6 +135,11 @@ Closed:
   `make signoff`, `make top-views` and `make handoff`.
 - The lane, rebuilt from committed files on a new machine (run 021):
   SIGNOFF OPEN on size alone.
+- The top's timing and clocks at sign-off (run 022): setup, hold, output
+  and pulse-width items at every corner and mode, port registers within
+  55.5 ps of the mean at every corner, clock-pin slew, slew and
+  capacitance, IR, routing and LVS all pass; its scan shift, its hand-off
+  views and `make handoff` ran on the final database.
 - The project's own checks, each seen to fail on a bad input: scan shift
   simulation (`tests/scan`), lane-bus latency (`tests/lane_bus`), the routed
   layout check (`flow/check_layout.py`), the four-state reset simulation and
@@ -141,19 +147,10 @@ Closed:
   (`flow/flat_timing.sh`).
 
 Open:
-- The top's sign-off on run 021's final database (the DRC alone takes
-  hours), its scan shift and flat timing, and `make handoff`. By the last
-  ECO session's own timing, setup is -56.6 ps at SS at 9 stream gate-copy
-  enables (`signoff/pending`, lnu:slack). Run 017, the last top through
-  GDS and sign-off (old RTL), was open on setup (-93.6 ps at SS at gate-copy enables), on its port
-  registers (68.6 ps from the mean at SS against 55.5 ps) and on slew (10
-  pins at SS, 11 at FF over 0.32 ns); run 019 read 2 DRC markers of M6.W.3
-  at one trunk jog of its layout, which the trunk rule of `e6370eb` (0.16 um
-  on M6 and M7) is to remove.
-- The top's port registers in run 021, by the first slow-corner
-  ECO session's own timing on the extracted route: port registers up to
-  108.6 ps from the mean at SS before its clock-cell swap and 72.2 ps after
-  it (2 early), against 55.5 ps.
+- The top's DRC on run 022's layout, which runs in a folder of its own
+  (756 windows, about three hours at six jobs); run 019 read 2 markers of
+  M6.W.3 at one trunk jog of run 017's layout, which the trunk rule of
+  `e6370eb` (0.16 um on M6 and M7) is to remove.
 - The top's rtl check: 160 registers of `u_row_stats.store` differ from the
   RTL while the final netlist equals the synthesized one (run 012). With the
   lane's array-keeping script the rtl check passes on the synthesized
@@ -173,9 +170,19 @@ Open:
   `clk_axi` is made inside the block and OpenROAD's model writer takes no
   generated clock; those ports are timed only from the netlist with the
   SDC.
-- The top's record row: no top sign-off has been made with `--record`.
 
 Noticed and not changed:
+- On the stream gate enables, sign-off read setup 27.2 ps worse than the
+  top ECO's own timing before run 022's session (-83.9 against -56.7 ps)
+  and 27.4 ps worse after it at the worst enable (+14.0 against +41.4 ps,
+  `u_act_port/u_gate/u_cell_split7/ENA`, which that session did not
+  change); the ECO's setup margin of 40 ps covers it with little to spare.
+- With both corners loaded, run 022's last ECO session prints
+  whole-design slacks that mix the AXI clock's corners (-194.7 ps of hold
+  at SS, -323.0 ps at FF, a max slack of 0.0 ps at SS); they are not
+  sign-off figures, and sign-off read hold +7.2 ps at FF.
+- The hand-off's three SPEF files of each level are the same file, since
+  one set of RC rules serves every corner.
 - The top ECO's detailed route stopped on DRT-1231 (a pin without access
   point) at four attempts in a row in run 021's first slow-corner session,
   each time at another pin on a net the ECO had not changed, and routed
@@ -193,8 +200,11 @@ Noticed and not changed:
   enable's nets to the lanes stay slow until the tree stage's repair;
   editing `flow/detail_place.tcl` would rebuild the lane too.
 - `flow/top_eco.tcl` holds its own copies of `port_registers` and
-  `clock_input`, which `flow/lane_eco.tcl` also holds; moving them into
-  `flow/eco.tcl` would run the lane's ECO again. Its slew repair reads its
+  `clock_input`, which `flow/lane_eco.tcl` also holds, and
+  `flow/top_eco_last.tcl` copies `add_buffer`, `pin_xy`, `pins_centroid`
+  and `port_registers` from it, since `flow/top_eco.tcl` runs its repairs
+  when read; moving them into `flow/eco.tcl` would run the lane's ECO and
+  the top's ECO sessions again. Its slew repair reads its
   violators from the text of `report_check_types`, so a line that its
   pattern does not match is skipped.
 - Two comments in the flow are wrong, and editing them would run the top
