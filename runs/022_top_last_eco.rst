@@ -177,6 +177,20 @@ frozen, antenna, rebuilt, faults and record (whose figures it wrote again
 to ``runs/signoff.csv``, the same as the first run's); drc not run. Its
 figures equal the first run's in the table above.
 
+DRC
+---
+
+``signoff run signoff/lnu.toml --only drc -j 6 --out build/signoff/lnu_drc``
+on the same database, beside the sign-off runs, the scan check, the views
+and flat timing (119.1 minutes): FAIL, 3 of 4 items passed, the only
+failure the pending row of run 019's markers (``lnu:drc``), under which
+nothing failed any more; the row was removed. ``gds/wires`` and
+``gds/cells`` pass (the GDS holds every wire, via, pin and cell of the
+database), and the deck ran 258 rules on 756 of the die's 3,780 windows
+with no marker in a judged rule; 848,676 markers lie in 18 rules that the
+checker does not judge, since stock blocks break them too. The M6.W.3
+markers of run 019 are gone with the trunk rule of ``e6370eb``.
+
 Hand-off
 --------
 

@@ -53,7 +53,10 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
   clean at the first attempt. Sign-off (every check but drc): SIGNOFF
   PARTIAL, 25 checks passed, open size (48,288 logic cells against
   48,000), rtl (160 registers of `u_row_stats.store`) and levels (the
-  lane's size), drc left to a run of its own. Every timing, clock,
+  lane's size), drc in a run of its own on the same database (clean: 258
+  rules on 756 of 3,780 windows, GDS equal to the database; its only
+  failure was the stale pending row of run 019's markers, removed since).
+  Every timing, clock,
   electrical, IR, routing and LVS item passes: setup +14.0 ps at SS, hold
   +7.2 ps at FF, port registers within 46.5 ps of the mean at SS, clock-pin
   slew 35.0 ps at TT, IR 1.28% and 1.42%, power 702.7 mW. Scan shift 11 of
@@ -67,7 +70,7 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
 | Level | Verdict | Items that fail or stay open | Run, commit |
 |---|---|---|---|
 | `lnu_lane` | SIGNOFF OPEN | open: size (97,759 logic cells against 78,000). 28 checks pass: slack (setup +24.8 ps at SS, hold +9.0 ps at FF), clocks (port registers within 37.4 ps of the mean, clock-pin slew 49.4 ps at TT), electrical, ir (0.478% against 0.5%), drc (88 of 440 windows), lvs, routing, rtl, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (85.7 mW), record and the rest | run 021, lane flow of `96bbe6c` |
-| `lnu` | SIGNOFF PARTIAL (every check but drc; drc in a run of its own) | open: size (48,288 logic cells against 48,000), rtl (160 registers of `u_row_stats.store`), levels (the lane's size). 25 checks pass: every timing item (setup +14.0 ps at SS, hold +7.2 ps at FF), every clock item (port registers within 46.5 ps of the mean at SS, clock-pin slew 35.0 ps at TT), electrical, ir (1.28% VDD, 1.42% VSS against 1.5%), lvs, routing, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (702.7 mW), record and the rest | run 022, flow of `e404e53` |
+| `lnu` | SIGNOFF PARTIAL (every check but drc); drc in a run of its own passes but for a stale pending row, removed since | open: size (48,288 logic cells against 48,000), rtl (160 registers of `u_row_stats.store`), levels (the lane's size). 25 checks pass: every timing item (setup +14.0 ps at SS, hold +7.2 ps at FF), every clock item (port registers within 46.5 ps of the mean at SS, clock-pin slew 35.0 ps at TT), electrical, ir (1.28% VDD, 1.42% VSS against 1.5%), lvs, routing, equiv, structure, crossings, bench, coverage, mutants, gatesim, power (702.7 mW) and the rest; record not applicable (it wrote the figures) | run 022, flow of `e404e53` |
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -103,7 +106,7 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
 | Top clock-pin slew at TT | 60 ps | 35.0 ps | run 022 |
 | Top slew and capacitance | Liberty's limits | no pin over; slew up to 0.3028 ns at SS against 0.32 ns | run 022 |
 | Top IR drop | 1.5% share | 1.28% (VDD), 1.42% (VSS) | run 022, `22e3136` grid |
-| Top DRC | no violation | run 019 on run 017's layout: 2 markers of M6.W.3 at one trunk jog (756 of 3,780 windows); the trunk rule is 0.16 um wide since `e6370eb`, not yet checked | run 019 |
+| Top DRC | no violation | 0 markers in the 258 judged rules on 756 of 3,780 windows (drawn by the checker's default seed); GDS equal to the database (run 019 read 2 markers of M6.W.3 on run 017's layout, before the trunk rule of `e6370eb`) | run 022 |
 | Top LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 022 |
 | Top power on the sustained workload | stated in the specification | 702.7 mW (each lane counted with its own run's 85.69 mW) | run 022 |
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
@@ -147,10 +150,10 @@ Closed:
   (`flow/flat_timing.sh`).
 
 Open:
-- The top's DRC on run 022's layout, which runs in a folder of its own
-  (756 windows, about three hours at six jobs); run 019 read 2 markers of
-  M6.W.3 at one trunk jog of run 017's layout, which the trunk rule of
-  `e6370eb` (0.16 um on M6 and M7) is to remove.
+- The top's DRC covers 756 of the die's 3,780 windows (the checker's
+  default draw; 119 minutes at six jobs); the other windows have not been
+  read. The top's drc and its other checks ran as two sign-off runs on the
+  same database, not as one.
 - The top's rtl check: 160 registers of `u_row_stats.store` differ from the
   RTL while the final netlist equals the synthesized one (run 012). With the
   lane's array-keeping script the rtl check passes on the synthesized
