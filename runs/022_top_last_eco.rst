@@ -167,6 +167,52 @@ full, SLVT 21.8% of 72,092 cells, every net routed (805.6 mm of signal
 and clock wire), nothing above M7; it fails the two known items (the
 middle channel 8.088 um against 8.1 um, the trunk on M4 and M5).
 
+``make flat-timing NUM_CORES=6`` on run 021's lane and this run's top,
+from their sign-off runs' netlists and SPEF (six sessions of 9 to 11
+minutes and about 19 GB each, after the sign-off and beside the DRC and CI):
+FLAT TIMING FAIL, as in run 015. The paths across the lanes' edges pass
+(setup +16.82 ps, hold +0.64 ps at SS, the worst top to lane). The misses
+are at the top's ports and in the clock budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, func (top alone)
+     - -113.79 ps (+14.01)
+     - +70.61 ps (+165.44)
+     - +179.59 ps (+255.59)
+   * - hold, func (top alone)
+     - -37.96 ps (+14.54)
+     - -36.18 ps (+12.65)
+     - -37.05 ps (+7.20)
+   * - hold, shift (top alone)
+     - -87.39 ps (+14.54)
+     - -73.22 ps (+12.65)
+     - -66.96 ps (+7.20)
+   * - insertion of clk, corner pin to any register (600 ps)
+     - 1,089.88 ps
+     - 835.64 ps
+     - 691.41 ps
+   * - skew across both levels (100 ps)
+     - 482.0 ps
+     - 362.98 ps
+     - 297.26 ps
+
+The worst setup path runs from ``act_in_valid`` to
+``u_act_port/u_gate/u_cell_split7/ENA``, and the worst hold paths end at
+output ports (``res_out_data[211]`` in func, ``axi_arready`` in shift).
+The top's port delays count from the mean register arrival, which is
+905.05 ps at SS over the top's registers and 1,024.99 ps over all of them
+in the flat design (the lanes' at 1,030.2 to 1,051.3 ps), so in flat
+timing every input arrives 119.9 ps later and every output is required
+119.9 ps later than in the top's own sign-off. The clock budgets are the
+open item ``top_clock_tree``; its row in ``signoff/pending`` now carries
+these figures.
+
 A second sign-off run on the same database, started after the pending rows
 were removed and beside the scan check and the DRC, was killed by the
 kernel for want of memory (the sign-off process at 17 GB, with Verilator
@@ -202,3 +248,10 @@ corner with plain port delays. ``make handoff`` then collected them with
 the GDS, the netlist and DEF of the top, the SPEF of the last sign-off run
 (one file a corner; the three are the same file, since one set of RC rules
 serves every corner) and the lane's views into ``build/handoff``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``fa76be5`` with an empty HOME, beside flat
+timing: exit status 0 after 1,822 s (the clone has no lock folder beside
+it, so the lock item read N/A).

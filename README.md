@@ -62,8 +62,8 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
   slew 35.0 ps at TT, IR 1.28% and 1.42%, power 702.7 mW. Scan shift 11 of
   11 (top 8 of 8 chains), top layout check 6 of 8 (the two known items),
   `make top-views` and `make handoff` ran on the final database.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `28ecb81` in
-  41 min 54 s, exit status 0; the commits after it change records only.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `fa76be5` in
+  30 min 22 s, exit status 0; the commits after it change records only.
 
 ## Verdict by level
 
@@ -110,8 +110,9 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
 | Top LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 022 |
 | Top power on the sustained workload | stated in the specification | 702.7 mW (each lane counted with its own run's 85.69 mW) | run 022 |
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
-| Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | flat, run 015: 1,158.5 ps at SS, 919.7 ps at TT, 784.5 ps at FF (AXI 936.3 ps at SS) | run 015, `flow/flat_timing.sh` |
-| Clock skew across both levels | 100 ps | flat, run 015: 478.3 ps at SS | run 015, `flow/flat_timing.sh` |
+| Clock insertion, corner pin to any sink | 600 ps (700 ps behind the divider) | flat: 1,089.9 ps at SS, 835.6 ps at TT, 691.4 ps at FF (AXI 895.7 ps at SS); the lanes' registers at 1,040.4 ps on average at SS, the top's at 905.1 ps | run 022, `flow/flat_timing.sh` |
+| Clock skew across both levels | 100 ps | flat: 482.0 ps at SS, 363.0 ps at TT, 297.3 ps at FF | run 022, `flow/flat_timing.sh` |
+| Flat timing of both levels | met | fails: setup -113.8 ps at SS (`act_in_valid` to a gate enable of `u_act_port`), hold -38.0 ps (func) and -87.4 ps (shift) at SS, -37.1 and -67.0 ps at FF, all at the top's ports, whose delays count from the mean register arrival, 1,025.0 ps flat against the top's own 905.1 ps; paths across the lanes' edges pass (setup +16.8 ps, hold +0.6 ps at SS) | run 022 |
 | SLVT share | at most 28% of cells | lane 25.8% of 115,427 cells (run 021); top 21.8% of 72,092 cells (run 022) | runs 021, 022 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of `lnu` | `make top-views` and `make handoff` on run 022's final database and sign-off: GDS, abstract LEF (1,450 pins), a timing model a corner (1,450 pins, 2,170 timing groups, no arcs on the 98 AXI4-Lite channel ports), netlist and DEF, SPEF a corner (the three files are the same, since one set of RC rules serves every corner), each mode's SDC a corner with plain port delays; the lane's views beside them | run 022 |
 
@@ -164,8 +165,13 @@ Open:
   M7 at global route (run 013). The top layout check fails on it and on the
   middle channel (8.088 um against 8.1 um).
 - The clock budgets at both levels: the lane's registers at 401.8 ps
-  against 170 ps (115.8 ps of skew against 40 ps, run 021), and the top's
-  flops at about 1.1 ns against 600 ps (flat timing of run 015).
+  against 170 ps (115.8 ps of skew against 40 ps, run 021), and the
+  registers at up to 1,089.9 ps from the corner pin against 600 ps, with
+  482.0 ps of skew across both levels (flat timing of run 022). Flat timing
+  fails with them: the top's port delays count from the mean register
+  arrival, which the lanes' later registers move 119.9 ps later in the
+  flat design, so the ports miss setup by up to 113.8 ps and hold by up to
+  87.4 ps there while the top alone meets both.
 - The lane is 97,759 logic cells against 78,000, and the top 48,288
   against 48,000 (run 021); both are estimates, never met by padding or
   cutting.
