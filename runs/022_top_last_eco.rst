@@ -1,5 +1,5 @@
 The top's last ECO session: gate enables and early port registers
-================================================================
+=================================================================
 
 Run 021's top, signed off on its final database, failed setup at SS
 (-83.9 ps at 9 gate-copy enables of the stream ports) and the port
@@ -140,10 +140,10 @@ left to its own run. Figures, in its words:
      - VDD 1.2781%, VSS 1.418%
      - the same
    * - power
-     - 702.68 mW
+     - 702.676 mW
      - 702.667 mW
    * - wire length (record)
-     - 805,580 um
+     - 805,584 um
      - 805,468 um
    * - routing, lvs, parasitics, corners, grid, macros, placement, sdc,
        constrained, exceptions, structure, crossings, equiv, design,
@@ -232,10 +232,13 @@ and flat timing (119.1 minutes): FAIL, 3 of 4 items passed, the only
 failure the pending row of run 019's markers (``lnu:drc``), under which
 nothing failed any more; the row was removed. ``gds/wires`` and
 ``gds/cells`` pass (the GDS holds every wire, via, pin and cell of the
-database), and the deck ran 258 rules on 756 of the die's 3,780 windows
-with no marker in a judged rule; 848,676 markers lie in 18 rules that the
-checker does not judge, since stock blocks break them too. The M6.W.3
-markers of run 019 are gone with the trunk rule of ``e6370eb``.
+database), and the deck item passes: 258 rules ran on 756 of the die's
+3,780 windows (the checker's draw; ``--seed`` draws others), and 848,676
+markers lie in 18 rules that the checker does not judge, since stock
+blocks break them too. No M6.W.3 marker was read in this draw; run 019's
+two were at one trunk jog of run 017's layout, drawn 64 nm wide before the
+trunk rule of ``e6370eb`` made it 0.16 um, and whether this draw covers
+that spot was not looked up.
 
 Hand-off
 --------

@@ -53,9 +53,10 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
   clean at the first attempt. Sign-off (every check but drc): SIGNOFF
   PARTIAL, 25 checks passed, open size (48,288 logic cells against
   48,000), rtl (160 registers of `u_row_stats.store`) and levels (the
-  lane's size), drc in a run of its own on the same database (clean: 258
-  rules on 756 of 3,780 windows, GDS equal to the database; its only
-  failure was the stale pending row of run 019's markers, removed since).
+  lane's size), drc in a run of its own on the same database (the deck
+  item passes on 756 of 3,780 windows and the GDS equals the database; its
+  only failure was the stale pending row of run 019's markers, removed
+  since).
   Every timing, clock,
   electrical, IR, routing and LVS item passes: setup +14.0 ps at SS, hold
   +7.2 ps at FF, port registers within 46.5 ps of the mean at SS, clock-pin
@@ -106,7 +107,7 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
 | Top clock-pin slew at TT | 60 ps | 35.0 ps | run 022 |
 | Top slew and capacitance | Liberty's limits | no pin over; slew up to 0.3028 ns at SS against 0.32 ns | run 022 |
 | Top IR drop | 1.5% share | 1.28% (VDD), 1.42% (VSS) | run 022, `22e3136` grid |
-| Top DRC | no violation | 0 markers in the 258 judged rules on 756 of 3,780 windows (drawn by the checker's default seed); GDS equal to the database (run 019 read 2 markers of M6.W.3 on run 017's layout, before the trunk rule of `e6370eb`) | run 022 |
+| Top DRC | no violation | the deck item passes on 756 of 3,780 windows (the checker's draw; 258 rules run, and 848,676 markers in 18 rules that it does not judge, since stock blocks break them too); GDS equal to the database (run 019 read 2 markers of M6.W.3 on run 017's layout, before the trunk rule of `e6370eb`) | run 022 |
 | Top LVS | clean | passes (sign-off's metal trace; ASAP7 has no LVS deck) | run 022 |
 | Top power on the sustained workload | stated in the specification | 702.7 mW (each lane counted with its own run's 85.69 mW) | run 022 |
 | Die | from the lane outline | 837.0 x 441.18 um (369,268 um2) | `2d0cdc3` |
@@ -152,7 +153,7 @@ Closed:
 
 Open:
 - The top's DRC covers 756 of the die's 3,780 windows (the checker's
-  default draw; 119 minutes at six jobs); the other windows have not been
+  draw; 119 minutes at six jobs); the other windows have not been
   read. The top's drc and its other checks ran as two sign-off runs on the
   same database, not as one.
 - The top's rtl check: 160 registers of `u_row_stats.store` differ from the
@@ -213,8 +214,8 @@ Noticed and not changed:
   `flow/top_eco_last.tcl` copies `add_buffer`, `pin_xy`, `pins_centroid`
   and `port_registers` from it, since `flow/top_eco.tcl` runs its repairs
   when read; moving them into `flow/eco.tcl` would run the lane's ECO and
-  the top's ECO sessions again. Its slew repair reads its
-  violators from the text of `report_check_types`, so a line that its
+  the top's ECO sessions again. The slew repair of `flow/top_eco.tcl`
+  reads its violators from the text of `report_check_types`, so a line that its
   pattern does not match is skipped.
 - Two comments in the flow are wrong, and editing them would run the top
   again from its grid or its tree: `flow/top_pdn.tcl` says half of the
@@ -260,7 +261,10 @@ handoff` collects these with the GDS, netlists and SPEF of both levels in
 when the content of its inputs changes (`make lane-cts`, `make lane-route`,
 `make top-place`, `make top-eco`, `make top-abutment` and so on). Keep
 `NUM_CORES` the same for every make that shares stages, since it is one of
-those inputs, and run one make at a time in a build folder.
+those inputs, and run one make at a time in a build folder. The top's
+sign-off takes about 17 GB and each flat-timing session about 19 GB; in run
+022 a sign-off beside the top's scan check (Verilator building the
+gate-level top) ran out of memory.
 
 ## Layout of the repository
 
