@@ -234,9 +234,10 @@ top-detail-route: top-global-route
 # (run 018, with flow/top_eco.tcl of 4a67686). The first session also
 # swaps the clock cells above the early port registers to RVT
 # (flow/top_eco_first.tcl), which only it does, so that the fast session
-# repairs the hold misses that this makes at FF. A last session at the slow
-# corner gives the clock gates' enables logic of their own ahead of the hold
-# buffers that they share with registers (flow/top_eco_last.tcl).
+# repairs the hold misses that this makes at FF. A last session, with both
+# corners loaded, gives the clock gates' enables logic of their own ahead of
+# the hold buffers that they share with registers, and the port registers
+# still early at SS clock stages of their own (flow/top_eco_last.tcl).
 TOP_ECO := $(TOP_SETTINGS) flow/lnu/backend.tcl flow/repair.tcl flow/eco.tcl $(TOP_SDC) $(LANE_VIEWS)
 TOP_ECO_ENV := $(TOP_ENV) LANE_ABSTRACT=$(LANE)/views
 .PHONY: top-eco
