@@ -63,8 +63,8 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
   slew 35.0 ps at TT, IR 1.28% and 1.42%, power 702.7 mW. Scan shift 11 of
   11 (top 8 of 8 chains), top layout check 6 of 8 (the two known items),
   `make top-views` and `make handoff` ran on the final database.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `fa76be5` in
-  30 min 22 s, exit status 0; the commits after it change records only.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `cf99b62` in
+  32 min 7 s, exit status 0; the commits after it change records only.
 
 ## Verdict by level
 
@@ -193,6 +193,9 @@ Noticed and not changed:
   sign-off figures, and sign-off read hold +7.2 ps at FF.
 - The hand-off's three SPEF files of each level are the same file, since
   one set of RC rules serves every corner.
+- The header of `flow/top_eco_last.tcl` does not say that it adds at most
+  three clock stages to a register and at most four hold cells to a pin
+  (run 022 needed two and two); editing it would run the stage again.
 - The top ECO's detailed route stopped on DRT-1231 (a pin without access
   point) at four attempts in a row in run 021's first slow-corner session,
   each time at another pin on a net the ECO had not changed, and routed
