@@ -41,9 +41,10 @@
 # (clkbuf_split_180, _182, BUFx12 RVT), and data[256] at 61.5 ps at TT.
 # Each port register more than port_early_limit early at SS gets BUFx2
 # RVT stages in front of its clock pin, a stage at a time while it stays
-# early. Their data inputs had 11.1 to 19.1 ps of hold at FF, so any data
-# or scan input of those registers left under hold_margin at FF gets a
-# hold cell in front of it, a cell at a time. In the same scratch run, five
+# early, three at most. Their data inputs had 11.1 to 19.1 ps of hold at
+# FF, so any data or scan input of those registers left under hold_margin
+# at FF gets a hold cell in front of it, a cell at a time, four at most.
+# In the same scratch run, five
 # registers got six stages (data[256] two), which left the port registers
 # within 46.3 ps of the mean at SS and 33.4 ps at FF, and seven hold cells
 # took their data inputs from -6.6 to 6.7 ps of hold at FF to 11.3 to
@@ -184,7 +185,6 @@ proc split_enable {pin} {
     return 0
   }
   set tap [[sta::sta_to_db_pin [output_pin [lindex $cells 0]]] getNet]
-  set previous {}
   set previous_net $tap
   for {set i $run} {$i <= $last} {incr i} {
     set inst [lindex $cells $i]
@@ -212,7 +212,7 @@ proc split_enable {pin} {
 
 proc report_enables {label} {
   puts $label
-  foreach pin [gate_enables] {
+  foreach pin $::enables {
     set slack [get_property $pin slack_max]
     if {$slack ne "INF" && $slack < $::setup_margin + 20} {
       puts [format "  %s setup %.1f ps, hold %.1f ps" [get_full_name $pin] $slack [get_property $pin slack_min]]
@@ -223,11 +223,13 @@ proc report_enables {label} {
 eco_extract
 eco_begin
 
+# The copies are no clock gates, so the gates' enables stay the same pins
+set enables [gate_enables]
 report_enables "gate enables within [expr {$setup_margin + 20}] ps of their setup margin"
 set split 0
 while {1} {
   set worst {}
-  foreach pin [gate_enables] {
+  foreach pin $enables {
     set slack [get_property $pin slack_max]
     if {$slack eq "INF" || $slack >= $setup_margin} continue
     if {[info exists done([get_full_name $pin])]} continue
@@ -249,17 +251,6 @@ proc pin_xy {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-proc pins_centroid {pins} {
-  set sx 0.0
-  set sy 0.0
-  foreach pin $pins {
-    lassign [pin_xy $pin] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  return [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
 }
 
 proc add_buffer {driver loads master name net_name x y} {

@@ -74,7 +74,11 @@ copies' clock arrivals, 718.2 to 843.7 ps, and the enables' hold slack,
 12 threads (19.7 minutes): its database, DEF and netlist came out byte
 for byte the same as the first time (sha256), so the abutment and GDS
 stages were up to date and the sign-off below stands for the committed
-script.
+script. A later cleanup of the script (an unused helper and variable
+dropped, the gate enables listed once, the caps of three clock stages and
+four hold cells stated in its header) ran the stage a third time (17.1
+minutes), again byte for byte the same database, DEF and netlist, with
+the same log but for times.
 
 The registers that got clock stages are ``u_res_port/data[13]``,
 ``data[14]``, ``data[31]``, ``data[254]`` and ``data[256]`` (two stages);

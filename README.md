@@ -193,9 +193,11 @@ Noticed and not changed:
   sign-off figures, and sign-off read hold +7.2 ps at FF.
 - The hand-off's three SPEF files of each level are the same file, since
   one set of RC rules serves every corner.
-- The header of `flow/top_eco_last.tcl` does not say that it adds at most
-  three clock stages to a register and at most four hold cells to a pin
-  (run 022 needed two and two); editing it would run the stage again.
+- `flow/top_eco_last.tcl` mends the gate enables after the fact, on the
+  routed top. The cause lies in the hold repair (`flow/hold.tcl`,
+  `flow/top_eco.tcl`), which buffers a port's input net where registers and
+  gate enables share it; mending it there would run the top again from its
+  hold stage.
 - The top ECO's detailed route stopped on DRT-1231 (a pin without access
   point) at four attempts in a row in run 021's first slow-corner session,
   each time at another pin on a net the ECO had not changed, and routed
