@@ -93,7 +93,7 @@ Power-on:
 
 Restart after a core reset:
 
-#. Hold ``rst_n`` low across at least two rising edges of ``clk``. Rows in
+#. Hold ``rst_n`` low across at least three rising edges of ``clk``. Rows in
    flight are dropped, the stream ``ready`` and ``valid`` outputs stay low, and
    ``RUN`` and ``LAST_ERROR`` are cleared. The registers, ``COMMIT_ERROR`` and
    the active configuration are kept, and the AXI4-Lite slave stays usable.

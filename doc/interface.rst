@@ -263,10 +263,11 @@ and set ``COMMIT``.
 Each pin is synchronized in its own domain and acts on the third rising edge of
 that domain's clock after the pin is asserted. For ``rst_n`` this is ``clk``.
 For ``axi_aresetn`` it is ``clk_axi``, within six ``clk`` edges, and this holds
-in a joint reset (both synchronized resets asserted at once) as well. Each pin
-must be held low across at least two rising edges of its own domain's clock
-(``clk`` for ``rst_n``, ``clk_axi`` for ``axi_aresetn``, which four ``clk``
-cycles always cover).
+in a joint reset (both synchronized resets asserted at once) as well.
+``rst_n`` must be held low across at least three rising edges of ``clk``, so
+that the core reset has acted before the pin is released and no stream port is
+ready in the cycle of the release. ``axi_aresetn`` must be held low across at
+least two rising edges of ``clk_axi``, which four ``clk`` cycles always cover.
 
 From the edge at which the AXI reset acts until the AXI domain leaves reset,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and

@@ -204,7 +204,7 @@ Noticed and not changed:
   clean at the fifth; `flow/eco.tcl` allows six attempts and then fails the
   stage. Changing it would run the lane's ECO again.
 - The bench's `core_reset` run still applies a one-cycle `rst_n` pulse,
-  which the interface now places outside the specification (at least two
+  which the interface places outside the specification (at least three
   `clk` edges); the run passes.
 - The hand-off SDC of the shift mode keeps the constraint file's
   `get_full_name` loop over the inputs, an OpenSTA command.
