@@ -63,8 +63,9 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
   slew 35.0 ps at TT, IR 1.28% and 1.42%, power 702.7 mW. Scan shift 11 of
   11 (top 8 of 8 chains), top layout check 6 of 8 (the two known items),
   `make top-views` and `make handoff` ran on the final database.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `7734514` in
-  34 min 18 s, exit status 0; the commits after it change records only.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `59d4218` in
+  33 min 52 s, exit status 0; `59d4218` changes documents only (the
+  minimum `rst_n` pulse), so the run figures above stand.
 
 ## Verdict by level
 
