@@ -262,5 +262,6 @@ CI
 ``.ci/run`` on a clean clone of ``fa76be5`` with an empty HOME, beside flat
 timing: exit status 0 after 1,822 s (the clone has no lock folder beside
 it, so the lock item read N/A). Again on a clean clone of ``cf99b62``
-(a comment of the Makefile changed), alone: exit status 0 after 1,927 s. Again on a clean clone of ``7734514`` (the script's cleanup), alone:
-exit status 0 after 2,058 s.
+(a comment of the Makefile changed), alone: exit status 0 after 1,927 s.
+Again on a clean clone of ``7734514`` (the script's cleanup), alone: exit
+status 0 after 2,058 s.

@@ -217,12 +217,14 @@ Noticed and not changed:
   editing `flow/detail_place.tcl` would rebuild the lane too.
 - `flow/top_eco.tcl` holds its own copies of `port_registers` and
   `clock_input`, which `flow/lane_eco.tcl` also holds, and
-  `flow/top_eco_last.tcl` copies `add_buffer`, `pin_xy`, `pins_centroid`
-  and `port_registers` from it, since `flow/top_eco.tcl` runs its repairs
-  when read; moving them into `flow/eco.tcl` would run the lane's ECO and
-  the top's ECO sessions again. The slew repair of `flow/top_eco.tcl`
-  reads its violators from the text of `report_check_types`, so a line that its
-  pattern does not match is skipped.
+  `flow/top_eco_last.tcl` copies `add_buffer`, `pin_xy` and
+  `port_registers` from it and holds variants of its `clock_offsets` (with
+  a corner argument) and `report_port_registers` (over both corners), since
+  `flow/top_eco.tcl` runs its repairs when read; moving them into
+  `flow/eco.tcl` would run the lane's ECO and the top's ECO sessions
+  again. The slew repair of `flow/top_eco.tcl` reads its violators from
+  the text of `report_check_types`, so a line that its pattern does not
+  match is skipped.
 - Two comments in the flow are wrong, and editing them would run the top
   again from its grid or its tree: `flow/top_pdn.tcl` says half of the
   lanes' M7 straps fall on the core grid's, while pdngen lays all of them
