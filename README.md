@@ -64,8 +64,9 @@ of `2d0cdc3`, which the outlines are derived from, and the flow of
   11 (top 8 of 8 chains), top layout check 6 of 8 (the two known items),
   `make top-views` and `make handoff` ran on the final database.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `59d4218` in
-  33 min 52 s, exit status 0; `59d4218` changes documents only (the
-  minimum `rst_n` pulse), so the run figures above stand.
+  33 min 52 s and on `a373055` in about 39 min 30 s, exit status 0 both
+  times; the commits since run 022 change documents and records only (the
+  minimum `rst_n` pulse among them), so the run figures above stand.
 
 ## Verdict by level
 
